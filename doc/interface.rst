@@ -1,0 +1,187 @@
+.. =========================================================================
+..  interface.rst                        ports, registers and orderings
+.. =========================================================================
+
+===============================
+TRS Path Tracker Interface
+===============================
+
+1 Ports
+=======
+
+The block has the ports below. Every input is sampled and every output
+driven on the rising edge of its clock.
+
+1.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed in the table.
+
+===============  ===  =====  ==========  ===================================
+Port             Dir  Width  Clock       Meaning
+===============  ===  =====  ==========  ===================================
+``core_clk``     in   1      --          core clock, 1.0 GHz
+``core_rst_n``   in   1      async       core reset, active low
+``fab_clk``      in   1      --          fabric clock, 400 MHz
+``fab_rst_n``    in   1      fab_clk     fabric (AHB) reset, active low
+``test_mode``    in   1      static      test mode
+``scan_en``      in   1      both        scan shift enable
+``scan_in``      in   16     both        scan chain inputs
+``scan_out``     out  16     both        scan chain outputs
+===============  ===  =====  ==========  ===================================
+
+1.2 Profile input
+-----------------
+
+The profile input is on ``core_clk``. A beat is transferred where
+``prof_valid`` and ``prof_ready`` are both high.
+
+===============  ===  =====  ==============================================
+Port             Dir  Width  Meaning
+===============  ===  =====  ==============================================
+``prof_valid``   in   1      beat valid
+``prof_ready``   out  1      beat accepted when both are high
+``prof_data``    in   96     antenna k in bits 24k+23:24k, I in 11:0, Q in
+                             23:12, two's complement
+``prof_set``     in   3      TRS resource set
+``prof_bin``     in   8      delay bin
+===============  ===  =====  ==============================================
+
+``prof_data``, ``prof_set`` and ``prof_bin`` need be valid only while
+``prof_valid`` is high. A source must hold a beat until it is accepted.
+
+1.3 Report output
+-----------------
+
+The report output is on ``core_clk``. A report is transferred where
+``rpt_valid`` and ``rpt_ready`` are both high.
+
+=====================  ===  =====  =========================================
+Port                   Dir  Width  Meaning
+=====================  ===  =====  =========================================
+``rpt_valid``          out  1      report valid
+``rpt_ready``          in   1      report accepted when both are high
+``rpt_ctx``            out  5      context, 4 x set + antenna
+``rpt_doppler``        out  16     phase of the correlator sum, signed,
+                                   pi = 2^15
+``rpt_delay_mean``     out  16     power-weighted mean delay, bins, 8
+                                   fraction bits
+``rpt_delay_spread``   out  16     RMS delay spread, bins, 8 fraction bits
+``rpt_first``          out  8      earliest tracked delay above the
+                                   first-arrival threshold, 255 if none
+``rpt_taps``           out  6      valid taps of the context
+=====================  ===  =====  =========================================
+
+1.4 AHB-Lite slave
+------------------
+
+The AHB-Lite slave is on ``fab_clk``.
+
+===============  ===  =====  ==============================================
+Port             Dir  Width  Meaning
+===============  ===  =====  ==============================================
+``hsel``         in   1      slave select
+``haddr``        in   12     byte address
+``htrans``       in   2      transfer type; IDLE and BUSY are answered OKAY
+``hwrite``       in   1      write
+``hsize``        in   3      size; only word (010) is mapped
+``hwdata``       in   32     write data, in the cycle after the address
+``hready``       in   1      bus ready
+``hreadyout``    out  1      slave ready
+``hresp``        out  1      response, 0 OKAY, 1 ERROR
+``hrdata``       out  32     read data
+===============  ===  =====  ==============================================
+
+A NONSEQ or SEQ transfer with ``hsel`` and ``hready`` high is taken. A
+transfer to a mapped address with word size completes in its data phase
+with no wait state and OKAY. A transfer to an unmapped address, or of
+another size, gets the two-cycle ERROR response: ``hreadyout`` low with
+``hresp`` high, then ``hreadyout`` and ``hresp`` high. It changes no
+register. ``hrdata`` is 0 outside a read data phase.
+
+2 Registers
+===========
+
+The registers below are 32 bits wide. Bits not listed read 0 and are
+ignored on writes. A write to a read-only register is ignored and
+answered OKAY.
+
+===========  ==============  ====  ===========  ==========================
+Address      Name            Type  Reset        Contents
+===========  ==============  ====  ===========  ==========================
+0x000        ``ID``          RO    0x54524B01   block identifier
+0x004        ``CTX_ENABLE``  RW    0x00000000   bit c enables context c
+0x008        ``THRESHOLD``   RW    0x00002040   7:0 DET_FACTOR, 15:8
+                                                FA_FACTOR, both u4.4
+0x00C        ``FILTER``      RW    0x00043232   3:0 GAIN_SHIFT, 7:4
+                                                CORR_SHIFT, 11:8
+                                                POWER_SHIFT, 15:12
+                                                NF_SHIFT, 18:16 MAX_AGE
+0x010        ``COMMIT``      RW    0x00000000   write: starts a commit;
+                                                read: 0 PENDING, 1
+                                                OVERRUN, 7:4 TAG_WRITTEN
+0x014        ``STATUS``      RO    0x00000000   0 CONFIGURED, 7:4
+                                                TAG_APPLIED
+0x018        ``ERRORS``      RO    0            15:0 profile errors
+0x01C        ``ABSORBED``    RO    0            15:0 absorbed candidates
+0x020        ``DROPPED``     RO    0            15:0 dropped candidates
+0x024        ``REPORTS``     RO    0            15:0 reports sent
+0x028        ``MON_MATCH``   RO    0            7:0 largest match latency
+0x02C        ``MON_UPDATE``  RO    0            7:0 largest update latency
+0x030        ``MON_WAIT``    RO    0            7:0 largest candidate wait
+===========  ==============  ====  ===========  ==========================
+
+Every other address is unmapped. The counters count from the core reset
+and stop at 0xFFFF. The monitors are in ``core_clk`` cycles and stop at
+0xFF. The reset value of a status register is its value after the fabric
+reset, until the first status exchange.
+
+2.1 Commit
+----------
+
+A write to ``COMMIT`` while ``PENDING`` is 0 increments ``TAG_WRITTEN``,
+copies ``CTX_ENABLE``, ``THRESHOLD``, ``FILTER`` and the new tag into
+the held bus, clears ``OVERRUN`` and sets ``PENDING``. ``PENDING``
+clears when the handshake ends. A write to ``COMMIT`` while ``PENDING``
+is 1 is ignored and sets ``OVERRUN``. Writes to ``CTX_ENABLE``,
+``THRESHOLD`` and ``FILTER`` while a commit is pending change only these
+registers, and reach the core with the next commit.
+
+``STATUS.CONFIGURED`` is 1 once the core has applied a commit since its
+reset, and ``STATUS.TAG_APPLIED`` is the tag of the configuration it
+uses. Both are 0 after a core reset.
+
+3 Orderings
+===========
+
+Where requests meet on one resource the outcome is given below, or it is
+stated that the order is free.
+
+=====================================  ======================================
+Case                                   Outcome
+=====================================  ======================================
+reports of different lanes             order free; the report unit serves
+                                       the lanes round-robin
+reports of one lane                    profile order
+the same set twice in a row            the second profile's first beat waits
+                                       until the first profile's filter has
+                                       written its last slot, so it reads the
+                                       updated state
+commit against a profile boundary      a profile admitted after the commit is
+                                       applied uses it; one admitted in the
+                                       cycle of application may use either
+                                       configuration, all four contexts alike
+commit write while a commit is         ignored, OVERRUN set
+pending
+register write while a commit is       the register changes; the held bus
+pending                                does not
+unmapped address or non-word size      ERROR, no register changes
+``rpt_ready`` held low                 the report FIFO fills, the filters
+                                       hold before they start, then the
+                                       admission of new profiles stops; no
+                                       report is lost
+commit overlapping a core reset        may or may not take effect; STATUS
+                                       says which
+beat with an unexpected bin or set     the profile is abandoned, ERRORS
+                                       counts it
+=====================================  ======================================

@@ -1,0 +1,506 @@
+.. =========================================================================
+..  specification.rst                   TRS path tracker block specification
+.. =========================================================================
+
+=================================
+TRS Path Tracker, ``trs_tracker``
+=================================
+
+1 Design
+========
+
+The TRS delay-Doppler path tracker follows the multipath of 32 contexts,
+eight TRS resource sets on four receive antennas, from IFFT delay
+profiles. For every profile it reports Doppler, mean delay, delay spread
+and first arrival of the context to the timing and frequency loops. The
+block is one flat level on ASAP7 with four identical lanes, an input
+distributor, a report unit and an AHB-Lite register slave. The lanes,
+the distributor and the report unit run on ``core_clk`` at 1.0 GHz. The
+register slave runs on ``fab_clk`` at 400 MHz, which is asynchronous to
+``core_clk``.
+
+Context ``c`` is set ``c / 4`` on antenna ``c mod 4``. Antenna ``k`` of
+every set is served by lane ``k``, so every profile beat gives each lane
+exactly one delay bin, and each lane holds the state of eight contexts.
+
+The block holds 16 SRAM macros of the current memory release, four per
+lane. The withdrawn 256x128 shape is used nowhere.
+
+1.1 Parameters
+--------------
+
+The block has one sizing parameter.
+
+========================  ========  ==========  =================================
+Parameter                 Value     Range       Effect
+========================  ========  ==========  =================================
+``TAPS_PER_CONTEXT``      32        24 to 48    tracked taps of one context
+========================  ========  ==========  =================================
+
+The tap RAM word of slot ``i`` of set ``s`` is ``32 s + i``. Up to 32
+taps a context the tap state fits two 256x64 macros a lane. Above 32 the
+tap RAM is ``8 x TAPS_PER_CONTEXT`` words deep and takes four 256x64
+macros a lane. The value chosen from trial synthesis, and the reason, are
+given in the run records.
+
+1.2 Units
+---------
+
+The units are listed in data flow order.
+
+=====================  =====  ==============================================
+Unit                   Count  Function
+=====================  =====  ==============================================
+``trk_distributor``    1      pin register, profile checks, admission, lane
+                              pipeline with one extra stage to lanes 2 and 3
+``trk_lane``           4      lane control, profile and tap RAM sequencing
+``trk_peak``           4      bin power, noise floor, threshold, candidates
+``trk_assoc``          4      two tap banks, two-cycle match and birth
+``trk_filter``         4      tap state update and report sums
+``trk_report``         1      lane arbitration, dividers, square root, CORDIC,
+                              report FIFO
+``trk_regs``           1      AHB-Lite slave, configuration and status
+                              crossings
+``trk_sram_256x32``    8      profile buffer macro wrapper
+``trk_sram_256x64``    8      tap state macro wrapper
+``trk_clock_gate``     --     integrated clock gate wrapper
+``trk_sync``           --     two-stage synchronizer wrapper
+=====================  =====  ==============================================
+
+2 Number formats
+================
+
+All arithmetic is in two's complement, and every quantity below is
+bit-exact: the reference model and the RTL give the same bits. A right
+shift of a signed quantity (``>>>``) is arithmetic and rounds towards
+minus infinity. A right shift of an unsigned quantity (``>>``) is
+logical. Sums never wrap with the widths given.
+
+=====================  ======  =========  ==================================
+Quantity               Width   Format     Range
+=====================  ======  =========  ==================================
+sample I, Q            12      s12        -2048 to 2047
+bin power ``p``        24      u24        I*I + Q*Q, at most 2^23
+noise floor ``nf``     24      u24
+factor                 8       u4.4       0 to 15.9375
+tap gain I, Q          14      s12.2
+tap correlator I, Q    20      s20
+tap power ``P``        24      u24
+tap age                3       u3         0 to 7
+=====================  ======  =========  ==================================
+
+3 Profile input
+===============
+
+3.1 Beats
+---------
+
+A beat is transferred on a rising edge of ``core_clk`` where
+``prof_valid`` and ``prof_ready`` are both high. A profile is 256 beats
+of one set, bins 0 to 255 in order. Antenna ``k`` of a beat lies in bits
+``24k+23:24k`` of ``prof_data``, with I in the low 12 bits and Q in the
+high 12 bits.
+
+The distributor checks every beat against the profile in progress.
+
+==========================  =============================================
+State and beat              Action
+==========================  =============================================
+idle, bin 0                 first beat of a new profile, accepted when
+                            admitted (3.2)
+idle, bin not 0             accepted and discarded, error counted
+in profile, expected bin    accepted and passed to the lanes
+and same set
+in profile, any other beat  the profile is abandoned and an error
+                            counted; the beat is not accepted in that
+                            cycle and is judged again as in idle
+==========================  =============================================
+
+An abandoned profile writes no tap state and gives no report. Its
+context keeps its tap state, its noise floor and its fresh state.
+
+3.2 Admission
+-------------
+
+The first beat of a profile of set ``s`` is admitted only when every lane
+has a free profile buffer and a free tap bank, and no lane is still
+associating or filtering a profile of set ``s``. A profile buffer and a
+tap bank are free once the filter of the profile before the previous one
+has written its last slot, or that profile was abandoned. The beats of an
+admitted profile are then accepted at one a cycle for as long as
+``prof_valid`` stays high. The lanes never refuse a beat within a
+profile.
+
+In sustained traffic over eight different sets none of these stalls
+occur, and a symbol of 32 contexts takes 2,048 cycles. A set that is sent
+twice in a row waits until the filter of its first profile has written
+its last slot.
+
+``prof_ready`` comes from a register. While the core domain is in reset
+it is low.
+
+3.3 Configuration of a profile
+------------------------------
+
+All configuration that a profile uses (context enables, factors, shifts,
+maximum age) is the active configuration at the cycle in which its first
+beat is admitted. It travels with the profile through association,
+filter and report. The four contexts of one profile always use the same
+configuration. A context whose enable bit is low in that configuration
+takes no part in the profile: its lane writes the samples but detects no
+candidate, runs no filter pass and gives no report.
+
+4 Lane
+======
+
+4.1 Schedule
+------------
+
+A window is the 256 cycles in which a lane takes one profile. Profile
+``n`` is written into profile buffer ``n mod 2`` at the address of its
+bin, one bin a cycle. At its first beat the lane reads the context's
+``TAPS_PER_CONTEXT`` tap words from tap macro A into tap bank
+``n mod 2`` (the bank load). The peak detector works on the stream and
+queues candidates. The associator starts on profile ``n`` when its bank
+is loaded and the association of profile ``n-1`` has ended, and then
+drains the candidate FIFO.
+
+Filter ``n`` starts when association ``n`` has ended and the report
+path has room for its sums (7.1). Tap macro A serves, in this order of
+priority, filter writes already in flight, the bank load, and filter
+reads. A bank load that starts while filter ``n-1`` runs therefore
+pauses that filter between slots: the filter issues no new slot read,
+its pending writes finish, the bank load reads its words, and the filter
+resumes. The filter never stalls within a slot.
+
+4.2 Fresh contexts
+------------------
+
+Every context is fresh after a core reset, and whenever a configuration
+is applied (6.2) in which the context is disabled. A context stops being
+fresh when a filter pass of it completes for a profile admitted after
+the last such application. While fresh, its bank load treats every slot
+as invalid, its peak detector detects no candidate, and its profile only
+sets the noise floor. The filter pass of a fresh profile writes every
+slot as invalid, so the tap RAM needs no clearing, and it gives a report
+with no taps.
+
+4.3 Peak detector
+-----------------
+
+For every bin ``b`` of a profile the bin power is
+``p[b] = I*I + Q*Q``. Bins outside 0 to 255 have power 0. At the first
+beat the detector takes the context's noise floor ``nf`` and forms the
+thresholds of the profile::
+
+    det_thr = (nf * DET_FACTOR) >> 4
+    fa_thr  = (nf * FA_FACTOR) >> 4
+
+Bin ``b`` is a candidate when the context is enabled and not fresh and::
+
+    p[b] > det_thr  and  p[b] > p[b-1]  and  p[b] >= p[b+1]
+
+Candidates of one context are therefore at least two bins apart and
+come in increasing delay. A candidate is flagged *close* when bin
+``b+2`` or bin ``b+3`` is also a candidate. The detector pushes every
+candidate, with its flag and the cycle of its detection, into the
+candidate FIFO of 32 entries, and pushes an end marker after bin 255, or
+an abandon marker when the profile is abandoned.
+
+After bin 255 of an enabled context the noise floor is updated from the
+profile mean ``m = (sum of p[b]) >> 8``::
+
+    fresh:      nf = m
+    otherwise:  nf = nf + ((m - nf) >>> NF_SHIFT)
+
+The noise floor of every context is 0 after a core reset.
+
+4.4 Associator
+--------------
+
+Each of the two tap banks holds ``TAPS_PER_CONTEXT`` registered taps of
+one context: delay (8 bits), valid, age (3 bits), claimed and born. A
+bank load sets delay, valid and age from tap RAM A and clears claimed
+and born.
+
+The associator issues at most one candidate every two cycles. In the
+first cycle (compare) it compares the candidate's bin ``b`` with the
+delay ``d`` of every valid tap of the bank and registers, for every tap,
+which of the offsets ``d - b`` = 0, -1, +1, -2, +2 it has. In the second
+cycle (select) it acts on the first rule that applies:
+
+#. A tap in range that is not claimed is moved: its delay becomes ``b``
+   and it is claimed. Taps are taken in the order of offset 0, -1, +1,
+   -2, +2, and within one offset the lowest slot first. A candidate
+   flagged close takes no tap at offset +2, since that tap belongs to the
+   candidate that follows it.
+#. Every tap in range is claimed: the candidate is absorbed and counted.
+#. No tap is in range: the candidate is born into the lowest slot that is
+   not valid. The slot takes delay ``b``, valid, age 0, claimed and born.
+#. No slot is free: the candidate is dropped and counted.
+
+A candidate flagged close whose only taps in range are at offset +2 is
+born (or dropped) under rules 3 and 4. The bank is updated at the end of
+the select cycle, so the next candidate is compared against the updated
+bank, newborn tap included. The match latency, from issue to bank
+update, is therefore exactly two cycles.
+
+Association ends when the end marker or the abandon marker is taken from
+the FIFO.
+
+4.5 Filter
+----------
+
+The filter visits every slot ``i`` of the context in increasing order
+after association ends. For each slot it reads the tap word from both tap
+macros and the sample ``x`` from the profile buffer at the bank's delay
+of the slot, in the same cycle, and writes the updated word back to both
+tap macros at most 10 cycles later. Reads and writes alternate on the
+single-port macros, so a context takes ``2 x TAPS_PER_CONTEXT`` cycles
+plus the pipeline.
+
+With ``x = xi + j xq`` and the stored last sample ``l = li + j lq``, the
+slot is updated as follows, where the shifts come from the
+configuration of the profile.
+
+=====================  ===================================================
+Slot in the bank       New tap word
+=====================  ===================================================
+born                   gain = 4x, last = x, correlator = 0,
+                       power = xi*xi + xq*xq, age = 0, valid
+valid, claimed         age = 0, recursions below
+valid, not claimed     age = age + 1, recursions below; if the new age is
+                       above ``MAX_AGE`` the tap is retired and the whole
+                       word written as 0
+not valid              the whole word written as 0
+=====================  ===================================================
+
+The recursions of a valid tap are::
+
+    r       = x * conj(l)                    ri = xi*li + xq*lq
+                                             rq = xq*li - xi*lq
+    gain    = gain + ((4 x - gain) >>> GAIN_SHIFT)           per part
+    corr    = corr + ((r >>> 4) - corr) >>> CORR_SHIFT       per part
+    power   = power + ((xi*xi + xq*xq - power) >>> POWER_SHIFT)
+    last    = x
+
+Every difference is formed at full width before the shift and the sum
+is taken back to the field's width, which it always fits.
+
+4.6 Report sums
+---------------
+
+Over every slot that is valid after its update, the filter forms::
+
+    spow  = sum of power                      30 bits
+    sd    = sum of power * delay              38 bits
+    sdd   = sum of power * delay * delay      46 bits
+    sci   = sum of corr I                     26 bits, signed
+    scq   = sum of corr Q                     26 bits, signed
+    first = least delay of a tap with power > fa_thr, else 255
+    taps  = number of valid taps              6 bits
+
+and hands them, with the set, to the report unit after the last slot.
+
+4.7 Tap word
+------------
+
+The tap word is 128 bits, split over two 256x64 macros.
+
+=======  ==========  ======================================
+Macro    Bits        Field
+=======  ==========  ======================================
+A        7:0         delay
+A        8           valid
+A        11:9        age
+A        25:12       gain I
+A        39:26       gain Q
+A        63:40       power
+B        11:0        last sample I
+B        23:12       last sample Q
+B        43:24       correlator I
+B        63:44       correlator Q
+=======  ==========  ======================================
+
+The profile buffer word holds I in bits 11:0 and Q in bits 23:12. Bits
+31:24 are written as 0.
+
+5 Report unit
+=============
+
+5.1 Results
+-----------
+
+The report unit takes the sums of one context at a time from the lanes
+in round-robin order, starting after the lane served last, and computes
+the report fields. Every division is a floor division of unsigned
+numbers.
+
+==========================  ================================================
+Field                       Value
+==========================  ================================================
+``rpt_ctx``                 4 x set + lane
+``rpt_delay_mean``          ``mean = (sd << 8) / spow``, 0 when spow is 0
+``rpt_delay_spread``        ``floor(sqrt(max(0, msq - mean*mean)))`` with
+                            ``msq = (sdd << 16) / spow``; 0 when spow is 0
+``rpt_doppler``             CORDIC phase of ``(sci, scq)`` (5.2)
+``rpt_first``               first, from the filter
+``rpt_taps``                taps, from the filter
+==========================  ================================================
+
+A context with no valid tap has spow 0 and reports zero Doppler, mean and
+spread, first arrival 255 and no taps. A context whose taps are valid
+but whose power sum is 0 reports zero mean and spread and divides by
+nothing, and keeps its true tap count and first arrival.
+
+The unit accepts a new context at least every 48 cycles and gives its
+report at most 80 cycles after taking its sums.
+
+5.2 Doppler
+-----------
+
+The Doppler phase is in 16 bits with pi = 2^15, wrapping modulo 2^16. It
+is computed from ``X = sci`` and ``Y = scq`` in 28 bits::
+
+    if X == 0 and Y == 0:   z = 0, done
+    if X < 0:               X, Y = -X, -Y;  z = 0x8000
+    else:                   z = 0
+    for i in 0 .. 15:
+        if Y >= 0:  X, Y, z = X + (Y >>> i), Y - (X >>> i), z + ATAN[i]
+        else:       X, Y, z = X - (Y >>> i), Y + (X >>> i), z - ATAN[i]
+
+The right-hand sides use the values from before the step. The table is
+``round(atan(2^-i) * 2^15 / pi)``:
+
+    8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
+
+5.3 Report output
+-----------------
+
+A report is transferred on a rising edge of ``core_clk`` where
+``rpt_valid`` and ``rpt_ready`` are both high. The unit holds a report
+FIFO of four entries. The reports of one lane leave in profile order.
+Reports of different lanes may leave in any order. ``rpt_valid`` and the
+fields come from registers and hold while ``rpt_ready`` is low.
+``rpt_ready`` low fills the FIFO, then holds the filters before they
+start, and then the admission of new profiles. While the core domain is
+in reset ``rpt_valid`` is low.
+
+6 Clocks, resets and crossings
+==============================
+
+6.1 Resets
+----------
+
+Both clocks must run while either reset is asserted. Every register acts
+on its reset synchronously.
+
+=================  ==========================================================
+Reset              Behaviour
+=================  ==========================================================
+``core_rst_n``     Asserted asynchronously. A three-stage synchronizer on
+                   ``core_clk`` gives the core reset, which therefore begins
+                   and ends three ``core_clk`` edges after the pin.
+                   ``test_mode`` bypasses the synchronizer. Minimum length
+                   16 ``core_clk`` cycles.
+``fab_rst_n``      The AHB reset, asserted and released on a ``fab_clk``
+                   edge and timed like the AHB inputs. Minimum length 4
+                   ``fab_clk`` cycles.
+=================  ==========================================================
+
+A reset of one domain alone leaves the other domain running. The core
+reset disables every context, makes it fresh, clears its noise floor,
+drops every profile and report in flight, and clears the counters and
+monitors. After it every context stays disabled until software commits
+a configuration again. The fabric reset returns the registers to their
+reset values, clears a commit request in progress and the status copy.
+It never changes the held configuration bus.
+
+No port accepts a transfer while the logic behind it is in reset.
+``prof_ready`` and ``rpt_valid`` are low in the core reset. In the
+fabric reset the slave drives ``hreadyout`` high and ``hresp`` OKAY and
+takes no transfer. A transfer in the first cycle after either reset ends
+is taken normally.
+
+Every clock gate's enable includes its domain's reset, so the reset
+reaches every register group.
+
+6.2 Configuration crossing
+--------------------------
+
+A write to ``COMMIT`` copies the configuration registers and a 4-bit
+commit tag into the held bus, which has no reset, and raises the request.
+The core synchronizes the request, copies the held bus into the active
+configuration, marks the disabled contexts fresh and raises the
+acknowledge. The fabric synchronizes the acknowledge and drops the
+request, and the core then drops the acknowledge. The held bus never
+changes while the request or the synchronized acknowledge is high.
+
+A commit takes effect for every profile admitted after it is applied. A
+profile admitted in the cycle of the application may use either
+configuration. A commit write while a commit is pending is ignored and
+sets ``OVERRUN``. A commit that overlaps a core reset may or may not take
+effect. ``STATUS.CONFIGURED`` and ``STATUS.TAG_APPLIED`` tell software
+which.
+
+6.3 Status crossing
+-------------------
+
+The core loads a status snapshot of the counters and monitors into a
+held bus and raises a request. The fabric synchronizes it, copies the bus
+into its status registers and acknowledges. The exchange repeats without
+software action, so a status register is at most 40 ``fab_clk`` cycles
+older than the core state.
+
+6.4 Latency monitors
+--------------------
+
+Each lane measures three latencies and keeps the largest of each since
+the core reset.
+
+==============  ==================================================  =====
+Monitor         From, to                                            Bound
+==============  ==================================================  =====
+match           candidate issue, bank update                        2
+update          slot read of the filter, its write                  10
+wait            candidate push into the FIFO, issue                 none
+==============  ==================================================  =====
+
+The register slave gives the largest over the four lanes. Assertions in
+the RTL hold the match and update bounds on every run.
+
+6.5 Test
+--------
+
+Scan is full. Every flop is in one of 16 chains, each within one clock
+domain, and no chain ends on the first stage of a synchronizer. In
+``test_mode`` the core reset synchronizer is bypassed and every macro's
+``ce_in`` is held low. ``scan_en`` drives the test enable of every clock
+gate. The scan chains are stitched in the layout flow, so ``scan_out`` is
+0 in the RTL.
+
+==========  =============================================================
+Mode        Setting
+==========  =============================================================
+func        ``test_mode`` 0, ``scan_en`` 0, ``core_clk`` 1.0 GHz,
+            ``fab_clk`` 400 MHz
+shift       ``test_mode`` 1, ``scan_en`` 1, both clocks 100 MHz
+==========  =============================================================
+
+7 Flow control
+==============
+
+7.1 Lane to report unit
+-----------------------
+
+Each lane has one sums register towards the report unit. Filter ``n``
+starts only when that register is empty, so the lane's filter waits
+while the report unit is stalled by ``rpt_ready``.
+
+7.2 Throughput
+--------------
+
+Each lane sustains one delay bin a cycle. The symbol time is the number
+of ``core_clk`` cycles from the admission of one symbol's first profile
+to that of the next, with the source always valid and ``rpt_ready``
+high. It is 2,048 in sustained traffic, against a limit of 2,100.

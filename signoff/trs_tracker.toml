@@ -1,0 +1,46 @@
+# ======================================================================
+#  trs_tracker.toml                 sign-off set-up of the tracker block
+# ======================================================================
+
+include = "signoff/trs_tracker.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/trs_tracker.v"
+def   = "build/flow/results/asap7/trs_tracker/base/6_final.def"
+gds   = "build/flow/results/asap7/trs_tracker/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+#  Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------
+#  Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------
+#  Scan, added by the layout flow
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
