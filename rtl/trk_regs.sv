@@ -1,0 +1,398 @@
+// =========================================================================
+//  trk_regs.sv                       AHB-Lite registers and clock crossings
+// =========================================================================
+
+module trk_regs
+  import trk_pkg::*;
+(
+  // AHB-Lite slave
+  input  logic                                 fab_clk,
+  input  logic                                 fab_rst_n,
+  input  logic                                 hsel,
+  input  logic             [11:0]              haddr,
+  input  logic             [1:0]               htrans,
+  input  logic                                 hwrite,
+  input  logic             [2:0]               hsize,
+  input  logic             [31:0]              hwdata,
+  input  logic                                 hready,
+  output logic                                 hreadyout,
+  output logic                                 hresp,
+  output logic             [31:0]              hrdata,
+
+  // Core side
+  input  logic                                 core_clk,
+  input  logic                                 core_rst,
+  output trk_cfg_t                             cfg_active,
+  output logic                                 cfg_apply,
+  input  logic             [15:0]              error_count,
+  input  logic             [15:0]              report_count,
+  input  trk_lane_status_t [NUM_LANES-1:0]     lane_status,
+
+  input  logic                                 scan_en
+);
+
+  // Register map, word addresses
+  localparam logic [3:0]  ADDR_ID         = 4'd0;
+  localparam logic [3:0]  ADDR_CTX_ENABLE = 4'd1;
+  localparam logic [3:0]  ADDR_THRESHOLD  = 4'd2;
+  localparam logic [3:0]  ADDR_FILTER     = 4'd3;
+  localparam logic [3:0]  ADDR_COMMIT     = 4'd4;
+  localparam logic [3:0]  ADDR_STATUS     = 4'd5;
+  localparam logic [3:0]  ADDR_ERRORS     = 4'd6;
+  localparam logic [3:0]  ADDR_ABSORBED   = 4'd7;
+  localparam logic [3:0]  ADDR_DROPPED    = 4'd8;
+  localparam logic [3:0]  ADDR_REPORTS    = 4'd9;
+  localparam logic [3:0]  ADDR_MON_MATCH  = 4'd10;
+  localparam logic [3:0]  ADDR_MON_UPDATE = 4'd11;
+  localparam logic [3:0]  ADDR_MON_WAIT   = 4'd12;
+
+  // Register values
+  localparam logic [31:0] ID_VALUE        = 32'h54524B01;
+  localparam logic [15:0] THRESHOLD_RESET = 16'h2040;
+  localparam logic [18:0] FILTER_RESET    = 19'h43232;
+  localparam logic [2:0]  SIZE_WORD       = 3'b010;
+  localparam logic [1:0]  TRANS_NONSEQ    = 2'b10;
+  localparam logic [1:0]  TRANS_SEQ       = 2'b11;
+
+  typedef struct packed {
+    trk_cfg_t   cfg;
+    logic [3:0] tag;
+  } commit_bus_t;
+
+  typedef struct packed {
+    logic [15:0] errors;
+    logic [15:0] absorbed;
+    logic [15:0] dropped;
+    logic [15:0] reports;
+    logic [7:0]  mon_match;
+    logic [7:0]  mon_update;
+    logic [7:0]  mon_wait;
+    logic        configured;
+    logic [3:0]  tag_applied;
+  } status_bus_t;
+
+  logic fab_rst;
+
+  assign fab_rst = ~fab_rst_n;
+
+  // Crossing signals
+  logic        commit_req;
+  logic        commit_ack;
+  commit_bus_t commit_bus;
+  logic        status_req;
+  logic        status_ack;
+  status_bus_t status_bus;
+
+  // =======================================================================
+  //  Fabric side
+  // =======================================================================
+
+  // -----------------------------------------------------------------------
+  //  Address phase
+  // -----------------------------------------------------------------------
+
+  logic       transfer;
+  logic       mapped;
+  logic       read_phase;
+  logic       write_phase;
+  logic       error_wait;
+  logic       error_resp;
+  logic [3:0] data_addr;
+
+  assign transfer = hsel && hready && (htrans == TRANS_NONSEQ || htrans == TRANS_SEQ);
+  assign mapped   = (hsize == SIZE_WORD) && (haddr[1:0] == 2'b00) && (haddr[11:2] <= 10'(ADDR_MON_WAIT));
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      read_phase  <= 1'b0;
+      write_phase <= 1'b0;
+      error_wait  <= 1'b0;
+      error_resp  <= 1'b0;
+    end
+    else begin
+      read_phase  <= transfer & mapped & ~hwrite;
+      write_phase <= transfer & mapped & hwrite;
+      error_wait  <= transfer & ~mapped;
+      error_resp  <= (transfer & ~mapped) | error_wait;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    data_addr <= haddr[5:2];
+  end
+
+  assign hreadyout = ~error_wait;
+  assign hresp     = error_resp;
+
+  // -----------------------------------------------------------------------
+  //  Configuration registers
+  // -----------------------------------------------------------------------
+
+  logic        cfg_write;
+  logic        cfg_clk;
+  logic [31:0] ctx_enable;
+  logic [15:0] threshold;
+  logic [18:0] filter;
+
+  assign cfg_write = write_phase && (data_addr == ADDR_CTX_ENABLE || data_addr == ADDR_THRESHOLD || data_addr == ADDR_FILTER);
+
+  trk_clock_gate u_cfg_gate (
+    .clk         (fab_clk),
+    .enable      (cfg_write | fab_rst),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (fab_rst) begin
+      ctx_enable <= 32'd0;
+      threshold  <= THRESHOLD_RESET;
+      filter     <= FILTER_RESET;
+    end
+    else if (write_phase) begin
+      if (data_addr == ADDR_CTX_ENABLE)
+        ctx_enable <= hwdata;
+      if (data_addr == ADDR_THRESHOLD)
+        threshold <= hwdata[15:0];
+      if (data_addr == ADDR_FILTER)
+        filter <= hwdata[18:0];
+    end
+  end
+
+  // -----------------------------------------------------------------------
+  //  Commit request
+  // -----------------------------------------------------------------------
+
+  logic        commit_write;
+  logic        commit_pending;
+  logic        commit_accept;
+  logic        commit_ack_fab;
+  logic        commit_overrun;
+  logic [3:0]  tag_written;
+
+  assign commit_write   = write_phase && data_addr == ADDR_COMMIT;
+  assign commit_pending = commit_req | commit_ack_fab;
+  assign commit_accept  = commit_write & ~commit_pending;
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      commit_req     <= 1'b0;
+      commit_overrun <= 1'b0;
+      tag_written    <= 4'd0;
+    end
+    else if (commit_accept) begin
+      commit_req     <= 1'b1;
+      commit_overrun <= 1'b0;
+      tag_written    <= tag_written + 4'd1;
+    end
+    else begin
+      if (commit_ack_fab)
+        commit_req <= 1'b0;
+      if (commit_write)
+        commit_overrun <= 1'b1;
+    end
+  end
+
+  // The held bus has no reset, to keep a fabric reset from changing it
+  // while the core samples it.
+  always_ff @(posedge fab_clk) begin
+    if (commit_accept & fab_rst_n) begin
+      commit_bus.cfg.ctx_enable  <= ctx_enable;
+      commit_bus.cfg.det_factor  <= threshold[7:0];
+      commit_bus.cfg.fa_factor   <= threshold[15:8];
+      commit_bus.cfg.gain_shift  <= filter[3:0];
+      commit_bus.cfg.corr_shift  <= filter[7:4];
+      commit_bus.cfg.power_shift <= filter[11:8];
+      commit_bus.cfg.nf_shift    <= filter[15:12];
+      commit_bus.cfg.max_age     <= filter[18:16];
+      commit_bus.tag             <= tag_written + 4'd1;
+    end
+  end
+
+  trk_sync u_commit_ack_sync (
+    .clk (fab_clk),
+    .rst (fab_rst),
+    .d   (commit_ack),
+    .q   (commit_ack_fab)
+  );
+
+  // -----------------------------------------------------------------------
+  //  Status copy
+  // -----------------------------------------------------------------------
+
+  logic        status_req_fab;
+  logic        status_take;
+  status_bus_t status_copy;
+
+  trk_sync u_status_req_sync (
+    .clk (fab_clk),
+    .rst (fab_rst),
+    .d   (status_req),
+    .q   (status_req_fab)
+  );
+
+  assign status_take = status_req_fab & ~status_ack;
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      status_ack  <= 1'b0;
+      status_copy <= '0;
+    end
+    else begin
+      if (status_take) begin
+        status_copy <= status_bus;
+        status_ack  <= 1'b1;
+      end
+      else if (~status_req_fab)
+        status_ack <= 1'b0;
+    end
+  end
+
+  // -----------------------------------------------------------------------
+  //  Read data
+  // -----------------------------------------------------------------------
+
+  logic [31:0] read_word;
+
+  always_comb begin
+    case (data_addr)
+      ADDR_ID:         read_word = ID_VALUE;
+      ADDR_CTX_ENABLE: read_word = ctx_enable;
+      ADDR_THRESHOLD:  read_word = {16'd0, threshold};
+      ADDR_FILTER:     read_word = {13'd0, filter};
+      ADDR_COMMIT:     read_word = {24'd0, tag_written, 2'd0, commit_overrun, commit_pending};
+      ADDR_STATUS:     read_word = {24'd0, status_copy.tag_applied, 3'd0, status_copy.configured};
+      ADDR_ERRORS:     read_word = {16'd0, status_copy.errors};
+      ADDR_ABSORBED:   read_word = {16'd0, status_copy.absorbed};
+      ADDR_DROPPED:    read_word = {16'd0, status_copy.dropped};
+      ADDR_REPORTS:    read_word = {16'd0, status_copy.reports};
+      ADDR_MON_MATCH:  read_word = {24'd0, status_copy.mon_match};
+      ADDR_MON_UPDATE: read_word = {24'd0, status_copy.mon_update};
+      ADDR_MON_WAIT:   read_word = {24'd0, status_copy.mon_wait};
+      default:         read_word = 32'd0;
+    endcase
+  end
+
+  assign hrdata = read_phase ? read_word : 32'd0;
+
+  // =======================================================================
+  //  Core side
+  // =======================================================================
+
+  // -----------------------------------------------------------------------
+  //  Configuration apply
+  // -----------------------------------------------------------------------
+
+  logic       commit_req_core;
+  logic       commit_take;
+  logic       configured;
+  logic [3:0] tag_applied;
+
+  trk_sync u_commit_req_sync (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (commit_req),
+    .q   (commit_req_core)
+  );
+
+  assign commit_take = commit_req_core & ~commit_ack & ~cfg_apply;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cfg_active  <= '0;
+      cfg_apply   <= 1'b0;
+      commit_ack  <= 1'b0;
+      configured  <= 1'b0;
+      tag_applied <= 4'd0;
+    end
+    else begin
+      cfg_apply <= commit_take;
+      if (commit_take) begin
+        cfg_active  <= commit_bus.cfg;
+        tag_applied <= commit_bus.tag;
+        configured  <= 1'b1;
+      end
+      if (cfg_apply)
+        commit_ack <= 1'b1;
+      else if (~commit_req_core)
+        commit_ack <= 1'b0;
+    end
+  end
+
+  // -----------------------------------------------------------------------
+  //  Lane totals
+  // -----------------------------------------------------------------------
+
+  logic [17:0] absorbed_sum;
+  logic [17:0] dropped_sum;
+  logic [15:0] absorbed_total;
+  logic [15:0] dropped_total;
+  logic [7:0]  match_max;
+  logic [7:0]  update_max;
+  logic [7:0]  wait_max;
+
+  always_comb begin
+    absorbed_sum = '0;
+    dropped_sum  = '0;
+    match_max    = '0;
+    update_max   = '0;
+    wait_max     = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      absorbed_sum = absorbed_sum + 18'(lane_status[lane].absorbed);
+      dropped_sum  = dropped_sum + 18'(lane_status[lane].dropped);
+      if (lane_status[lane].mon_match > match_max)
+        match_max = lane_status[lane].mon_match;
+      if (lane_status[lane].mon_update > update_max)
+        update_max = lane_status[lane].mon_update;
+      if (lane_status[lane].mon_wait > wait_max)
+        wait_max = lane_status[lane].mon_wait;
+    end
+  end
+
+  // Saturating sums
+  assign absorbed_total = (absorbed_sum[17:16] != 2'd0) ? 16'hFFFF : absorbed_sum[15:0];
+  assign dropped_total  = (dropped_sum[17:16] != 2'd0) ? 16'hFFFF : dropped_sum[15:0];
+
+  // -----------------------------------------------------------------------
+  //  Status snapshot
+  // -----------------------------------------------------------------------
+
+  logic        status_ack_core;
+  logic        status_load;
+
+  trk_sync u_status_ack_sync (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (status_ack),
+    .q   (status_ack_core)
+  );
+
+  // The snapshot has no reset and never loads in the core reset, because
+  // the fabric may still take it on a request that the reset has just
+  // cleared.
+  assign status_load = ~core_rst & ~status_req & ~status_ack_core;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      status_req <= 1'b0;
+    else if (status_load)
+      status_req <= 1'b1;
+    else if (status_ack_core)
+      status_req <= 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (status_load) begin
+      status_bus.errors      <= error_count;
+      status_bus.absorbed    <= absorbed_total;
+      status_bus.dropped     <= dropped_total;
+      status_bus.reports     <= report_count;
+      status_bus.mon_match   <= match_max;
+      status_bus.mon_update  <= update_max;
+      status_bus.mon_wait    <= wait_max;
+      status_bus.configured  <= configured;
+      status_bus.tag_applied <= tag_applied;
+    end
+  end
+
+endmodule
