@@ -118,6 +118,9 @@ in profile, any other beat  the profile is abandoned and an error
 
 An abandoned profile writes no tap state and gives no report. Its
 context keeps its tap state, its noise floor and its fresh state.
+Candidates of the profile that were detected before the abandon may
+still be associated in the lane's bank, so whether they add to
+``ABSORBED`` and ``DROPPED`` is free.
 
 3.2 Admission
 -------------
@@ -243,7 +246,9 @@ A candidate flagged close whose only taps in range are at offset +2 is
 born (or dropped) under rules 3 and 4. The bank is updated at the end of
 the select cycle, so the next candidate is compared against the updated
 bank, newborn tap included. The match latency, from issue to bank
-update, is therefore exactly two cycles.
+update, is therefore exactly two cycles. The match monitor samples only
+candidates that move or bear a tap, since an absorbed or dropped
+candidate updates no tap.
 
 Association ends when the end marker or the abandon marker is taken from
 the FIFO.
@@ -284,8 +289,19 @@ The recursions of a valid tap are::
     power   = power + ((xi*xi + xq*xq - power) >>> POWER_SHIFT)
     last    = x
 
-Every difference is formed at full width before the shift and the sum
-is taken back to the field's width, which it always fits.
+Every difference is formed at full width before the shift, and the sum
+is taken back to the field's width. It always fits but in one case: with
+``CORR_SHIFT`` 0 and ``x = l = -2048 - 2048j``, ``ri >>> 4`` is 2^19, and
+the correlator keeps its low 20 bits, which is -2^19.
+
+Profiles are counted for the buffer and bank index ``n mod 2`` as they
+are admitted, abandoned and disabled ones included. A disabled profile
+frees its buffer and bank at its last beat or its abandon. An enabled
+profile that is abandoned frees them when its association takes the
+abandon marker. Filter ``n`` starts only after the sums of filter
+``n-1`` have been taken by the report unit. For the fresh rule of 4.2, a
+profile admitted in the cycle in which a configuration is applied counts
+as admitted before it.
 
 4.6 Report sums
 ---------------
@@ -441,7 +457,8 @@ profile admitted in the cycle of the application may use either
 configuration. A commit write while a commit is pending is ignored and
 sets ``OVERRUN``. A commit that overlaps a core reset may or may not take
 effect. ``STATUS.CONFIGURED`` and ``STATUS.TAG_APPLIED`` tell software
-which.
+which. A fabric reset returns ``TAG_WRITTEN`` to 0, so after it the tags
+start again at 1 and can equal a tag that the core still reports.
 
 6.3 Status crossing
 -------------------
@@ -450,7 +467,9 @@ The core loads a status snapshot of the counters and monitors into a
 held bus and raises a request. The fabric synchronizes it, copies the bus
 into its status registers and acknowledges. The exchange repeats without
 software action, so a status register is at most 40 ``fab_clk`` cycles
-older than the core state.
+older than the core state. The exchange pauses during a core reset, so
+the status registers keep their values from before it until the first
+exchange after it, about 10 ``fab_clk`` cycles after the reset ends.
 
 6.4 Latency monitors
 --------------------
