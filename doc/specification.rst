@@ -34,14 +34,15 @@ The block has one sizing parameter.
 ========================  ========  ==========  =================================
 Parameter                 Value     Range       Effect
 ========================  ========  ==========  =================================
-``TAPS_PER_CONTEXT``      32        24 to 48    tracked taps of one context
+``TAPS_PER_CONTEXT``      24        24 to 48    tracked taps of one context
 ========================  ========  ==========  =================================
 
 The tap RAM word of slot ``i`` of set ``s`` is ``32 s + i``. Up to 32
 taps a context the tap state fits two 256x64 macros a lane. Above 32 the
 tap RAM is ``8 x TAPS_PER_CONTEXT`` words deep and takes four 256x64
-macros a lane. The value chosen from trial synthesis, and the reason, are
-given in the run records.
+macros a lane. Trial synthesis gave 76,190 logic cells at 24 taps and
+82,314 at 32, against a planned 51,000, so the block uses 24, the value
+nearest the plan. The words of slots 24 to 31 of each set are unused.
 
 1.2 Units
 ---------

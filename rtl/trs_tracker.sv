@@ -5,7 +5,7 @@
 module trs_tracker
   import trk_pkg::*;
 #(
-  parameter int TAPS_PER_CONTEXT = 32
+  parameter int TAPS_PER_CONTEXT = 24
 ) (
   // Clocks and resets
   input  logic        core_clk,
