@@ -1,0 +1,109 @@
+# =========================================================================
+#  config.mk                          layout flow settings of trs_tracker
+# =========================================================================
+
+# -------------------------------------------------------------------------
+#  Design and platform
+# -------------------------------------------------------------------------
+
+export DESIGN_NAME                    =  trs_tracker
+export DESIGN_NICKNAME                =  trs_tracker
+export PLATFORM                       =  asap7
+
+PROJECT_ROOT                          ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_HOOKS                            ?= $(PROJECT_ROOT)/flow
+export FLOW_HOOKS
+
+# Run-time platform of the memory release, made by scripts/setup_kit.sh
+export PLATFORM_DIR                   =  $(PROJECT_ROOT)/build/platform/asap7
+
+# The first threshold flavour gives the flops, taps, ties and clock buffers
+export ASAP7_USE_VT                   ?= LVT RVT SLVT
+export CORNER                         =  WC
+
+export ADDITIONAL_LEFS                =  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS                =  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Setup at SS and hold at FF in every stage, with the typical macro views
+# in both corners
+export CORNERS                        =  slow fast
+export SLOW_LIB_FILES                 =  $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES                 =  $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE          =  $(FLOW_HOOKS)/parasitics.tcl
+
+# -------------------------------------------------------------------------
+#  Netlist and constraints
+# -------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES            ?= $(PROJECT_ROOT)/build/synth/trs_tracker.v
+export SDC_FILE                       ?= $(PROJECT_ROOT)/constraints/flow.sdc
+
+# SDC_FILE is gone by the clock tree stage, which sources it again
+export TRACKER_SDC_FILE               := $(SDC_FILE)
+
+# -------------------------------------------------------------------------
+#  Floorplan
+# -------------------------------------------------------------------------
+
+# Bounding box of the L, whose upper-right quarter is the notch. At 240 um
+# the first full netlist fills 53% of the L after the scan swap.
+OUTLINE_WIDTH                         ?= 240
+OUTLINE_HEIGHT                        ?= 240
+OUTLINE_MARGIN                        ?= 1.08
+
+export DIE_AREA                       =  0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
+export CORE_AREA                      =  $(OUTLINE_MARGIN) $(OUTLINE_MARGIN) \
+                                         $(shell awk 'BEGIN { print $(OUTLINE_WIDTH) - $(OUTLINE_MARGIN) }') \
+                                         $(shell awk 'BEGIN { print $(OUTLINE_HEIGHT) - $(OUTLINE_MARGIN) }')
+
+export FOOTPRINT_TCL                  =  $(FLOW_HOOKS)/floorplan.tcl
+export POST_FLOORPLAN_TCL             =  $(FLOW_HOOKS)/scan_swap.tcl
+export IO_CONSTRAINTS                 =  $(FLOW_HOOKS)/pins.tcl
+
+# Halo round every macro and the free width between facing pin edges
+export MACRO_PLACEMENT_TCL            =  $(FLOW_HOOKS)/macros.tcl
+export MACRO_HALO                     =  1.08
+export MACRO_CHANNEL                  =  5.4
+export MACRO_PLACE_HALO               =  $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X              =  $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y              =  $(MACRO_HALO)
+
+export TAPCELL_TCL                    =  $(FLOW_HOOKS)/tapcell.tcl
+export PDN_TCL                        =  $(FLOW_HOOKS)/pdn.tcl
+
+# -------------------------------------------------------------------------
+#  Placement
+# -------------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL   =  $(FLOW_HOOKS)/regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  =  $(FLOW_HOOKS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL           =  $(FLOW_HOOKS)/region_members.tcl
+
+export PLACE_DENSITY                  =  0.62
+export GPL_TIMING_DRIVEN              =  1
+export GPL_ROUTABILITY_DRIVEN         =  1
+
+# Chains per clock domain, numbered in this order, so that core_clk takes
+# chains 0 to 14 and fab_clk chain 15 as the constraints expect
+export SCAN_CHAINS                    =  core_clk 15 fab_clk 1
+
+# -------------------------------------------------------------------------
+#  Clock tree
+# -------------------------------------------------------------------------
+
+# Timing is repaired once the macros hang on the register tree
+export SKIP_CTS_REPAIR_TIMING         =  1
+export PRE_CTS_TCL                    =  $(FLOW_HOOKS)/cts_pre.tcl
+export POST_CTS_TCL                   =  $(FLOW_HOOKS)/cts_post.tcl
+export HOLD_SLACK_MARGIN              =  10
+
+# -------------------------------------------------------------------------
+#  Routing
+# -------------------------------------------------------------------------
+
+# Signals on M2 to M7, clocks on M4 to M7, M8 and M9 for the grid only
+export MIN_ROUTING_LAYER              =  M2
+export MIN_CLK_ROUTING_LAYER          =  M4
+export MAX_ROUTING_LAYER              =  M7

@@ -1,0 +1,56 @@
+# =========================================================================
+#  layout_image.tcl                   picture of the placed block
+# =========================================================================
+
+# Run as: QT_QPA_PLATFORM=offscreen openroad -exit layout_image.tcl, with
+# DEF_FILE, LEF_FILES and IMAGE_FILE set. The picture is drawn once the
+# window is up, so the drawing sits in a procedure that gui::show runs.
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Name prefix of each unit, taken from the design itself, with a single
+# character wildcard for every backslash and bracket in it
+proc unit_prefix {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^($pattern)" [$inst getName] -> prefix]} {
+      return [regsub -all {[][\\*?]} $prefix "?"]
+    }
+  }
+  return ""
+}
+
+proc draw_layout {} {
+  # Cells, macros and pins, with the top grid layer only
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Regions" visible false
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+
+  # One colour for each unit, none shared by neighbours
+  foreach {pattern group} {
+    {g_lane\\?\[0\\?\][./]} 0  {g_lane\\?\[1\\?\][./]} 1  {g_lane\\?\[2\\?\][./]} 2
+    {g_lane\\?\[3\\?\][./]} 3  {u_distributor[./]} 4  {u_report[./]} 7  {u_regs[./]} 6
+  } {
+    set prefix [unit_prefix $pattern]
+    if {$prefix != ""} {
+      select -type Inst -name "${prefix}*" -highlight $group
+    }
+  }
+  gui::clear_selections
+
+  gui::fit
+  save_image -width 640 $::env(IMAGE_FILE)
+}
+
+gui::show draw_layout false
