@@ -1,0 +1,125 @@
+# =========================================================================
+#  flow.mk                            layout flow on laypnr through ORFS
+# =========================================================================
+
+# Included by the top Makefile, which runs from the repository root.
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_TOOL     ?= /usr/local/bin/laypnr
+FLOW_GUI_TOOL ?= openroad
+FLOW_THREADS  ?= 8
+FLOW_VARIANT  ?= base
+FLOW_WORK     ?= $(CURDIR)/build/flow
+FLOW_NETLIST  ?= $(CURDIR)/build/synth/trs_tracker.v
+FLOW_SDC      ?= $(CURDIR)/constraints/flow.sdc
+
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/trs_tracker/$(FLOW_VARIANT)
+FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/trs_tracker/$(FLOW_VARIANT)
+FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/trs_tracker/$(FLOW_VARIANT)
+FLOW_MIRROR   := $(FLOW_WORK)/inputs/$(FLOW_VARIANT)
+FLOW_PLATFORM := $(CURDIR)/build/platform/asap7
+
+# The platform's list with DFFHQx4 added, which has no scan twin. It goes
+# on the command line, because the platform's config.mk overwrites it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The netlist and constraints are put in place here, so -o keeps ORFS
+# from running its own synthesis on every call.
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
+  FLOW_HOOKS=$(FLOW_MIRROR) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  OPENROAD_EXE=$(FLOW_TOOL) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+
+.PHONY: flow-inputs flow-floorplan flow-place flow-cts flow-def flow-check flow-timing \
+        flow-image flow-times flow-clean
+
+# -------------------------------------------------------------------------
+#  Inputs by content
+# -------------------------------------------------------------------------
+
+# Each input is copied into the run only when its content differs, and
+# the first stage that reads it is then removed, so make redoes that
+# stage and every later one, and nothing for a new date alone.
+flow-inputs:
+	scripts/setup_kit.sh
+	@set -e; \
+	copy_input() { \
+	  mkdir -p $$(dirname $$2); \
+	  if ! cmp -s $$1 $$2; then \
+	    cp $$1 $$2; rm -f $(FLOW_RESULTS)/$$3; echo "flow: $$1 changed, redo from $$3"; \
+	  fi; }; \
+	copy_input $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v 1_synth.odb; \
+	copy_input $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc 1_synth.odb; \
+	copy_input flow/config.mk $(FLOW_MIRROR)/config.mk 1_synth.odb; \
+	for hook in flow/*.tcl; do \
+	  case $$(basename $$hook) in \
+	    floorplan.tcl|pins.tcl|scan_swap.tcl) stage=2_1_floorplan.odb ;; \
+	    macros.tcl)                           stage=2_2_floorplan_macro.odb ;; \
+	    tapcell.tcl)                          stage=2_3_floorplan_tapcell.odb ;; \
+	    pdn.tcl)                              stage=2_4_floorplan_pdn.odb ;; \
+	    regions.tcl|scan_stitch.tcl)          stage=3_1_place_gp_skip_io.odb ;; \
+	    region_members.tcl)                   stage=3_5_place_dp.odb ;; \
+	    cts_pre.tcl|cts_post.tcl)             stage=4_1_cts.odb ;; \
+	    write_def.tcl|report_place.tcl)       continue ;; \
+	    *)                                    stage=1_synth.odb ;; \
+	  esac; \
+	  copy_input $$hook $(FLOW_MIRROR)/$$(basename $$hook) $$stage; \
+	done
+
+# -------------------------------------------------------------------------
+#  Stages
+# -------------------------------------------------------------------------
+
+flow-floorplan: flow-inputs
+	$(FLOW_ORFS) floorplan
+
+flow-place: flow-inputs
+	$(FLOW_ORFS) place
+
+flow-cts: flow-inputs
+	$(FLOW_ORFS) cts
+
+# -------------------------------------------------------------------------
+#  Placed design: DEF, checks, timing and picture
+# -------------------------------------------------------------------------
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	RESULTS_DIR=$(FLOW_RESULTS) $(FLOW_TOOL) -threads $(FLOW_THREADS) -exit flow/write_def.tcl \
+	  > $(FLOW_LOGS)/3_place_def.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_def.log; exit 1; }
+
+flow-def: flow-place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/3_place.def
+
+flow-check: flow-def
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def \
+	  --lef $(FLOW_LEFS) --config flow/config.mk \
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv \
+	  --report $(FLOW_REPORTS)/floorplan_check.txt
+
+flow-timing: flow-place
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing \
+	  > /dev/null || { tail -20 $(FLOW_LOGS)/3_place_timing.log; exit 1; }
+	cat $(FLOW_REPORTS)/place_timing.txt
+
+# The place-and-route tool draws no pictures, so the open tool reads the DEF
+flow-image: flow-def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/3_place.def LEF_FILES="$(FLOW_LEFS)" \
+	  IMAGE_FILE=doc/layout_placed.png $(FLOW_GUI_TOOL) -exit scripts/layout_image.tcl \
+	  > $(FLOW_LOGS)/3_place_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_image.log; exit 1; }
+
+# Run time of every stage from its log
+flow-times:
+	@for log in $(FLOW_LOGS)/[1-6]_*.log; do \
+	  time=$$(grep -h -o 'Elapsed time: [0-9:.]*' $$log | tail -1 | cut -d' ' -f3); \
+	  if [ -n "$$time" ]; then printf '%-28s %s\n' "$$(basename $$log .log)" "$$time"; fi; done
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_MIRROR) \
+	  $(FLOW_WORK)/objects/asap7/trs_tracker/$(FLOW_VARIANT)
