@@ -44,3 +44,37 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------
+#  Port budgets beyond the locked ones
+# ----------------------------------------------------------------------
+
+# The AHB reset is released on a fab_clk edge and timed like the bus
+[[timing.port]]
+name      = "fab_rst_n"
+input_ns  = [0.0, 1.1]
+
+# Shift mode keeps the functional budgets of the data ports
+[[timing.port]]
+name      = "prof_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "rpt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "h*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+# Scan ports take 40% of the shift period outside the block
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
