@@ -323,6 +323,7 @@ module trk_regs
   //  Lane totals
   // -----------------------------------------------------------------------
 
+  trk_lane_status_t [NUM_LANES-1:0] lane_status_q;
   logic [17:0] absorbed_sum;
   logic [17:0] dropped_sum;
   logic [15:0] absorbed_total;
@@ -330,6 +331,20 @@ module trk_regs
   logic [7:0]  match_max;
   logic [7:0]  update_max;
   logic [7:0]  wait_max;
+  logic [15:0] absorbed_total_q;
+  logic [15:0] dropped_total_q;
+  logic [7:0]  match_max_q;
+  logic [7:0]  update_max_q;
+  logic [7:0]  wait_max_q;
+
+  // The lanes stand far apart, so their status takes one cycle of wire
+  // before it is added up.
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      lane_status_q <= '0;
+    else
+      lane_status_q <= lane_status;
+  end
 
   always_comb begin
     absorbed_sum = '0;
@@ -338,20 +353,36 @@ module trk_regs
     update_max   = '0;
     wait_max     = '0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      absorbed_sum = absorbed_sum + 18'(lane_status[lane].absorbed);
-      dropped_sum  = dropped_sum + 18'(lane_status[lane].dropped);
-      if (lane_status[lane].mon_match > match_max)
-        match_max = lane_status[lane].mon_match;
-      if (lane_status[lane].mon_update > update_max)
-        update_max = lane_status[lane].mon_update;
-      if (lane_status[lane].mon_wait > wait_max)
-        wait_max = lane_status[lane].mon_wait;
+      absorbed_sum = absorbed_sum + 18'(lane_status_q[lane].absorbed);
+      dropped_sum  = dropped_sum + 18'(lane_status_q[lane].dropped);
+      if (lane_status_q[lane].mon_match > match_max)
+        match_max = lane_status_q[lane].mon_match;
+      if (lane_status_q[lane].mon_update > update_max)
+        update_max = lane_status_q[lane].mon_update;
+      if (lane_status_q[lane].mon_wait > wait_max)
+        wait_max = lane_status_q[lane].mon_wait;
     end
   end
 
   // Saturating sums
   assign absorbed_total = (absorbed_sum[17:16] != 2'd0) ? 16'hFFFF : absorbed_sum[15:0];
   assign dropped_total  = (dropped_sum[17:16] != 2'd0) ? 16'hFFFF : dropped_sum[15:0];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      absorbed_total_q <= '0;
+      dropped_total_q  <= '0;
+      match_max_q      <= '0;
+      update_max_q     <= '0;
+      wait_max_q       <= '0;
+    end else begin
+      absorbed_total_q <= absorbed_total;
+      dropped_total_q  <= dropped_total;
+      match_max_q      <= match_max;
+      update_max_q     <= update_max;
+      wait_max_q       <= wait_max;
+    end
+  end
 
   // -----------------------------------------------------------------------
   //  Status snapshot
@@ -384,12 +415,12 @@ module trk_regs
   always_ff @(posedge core_clk) begin
     if (status_load) begin
       status_bus.errors      <= error_count;
-      status_bus.absorbed    <= absorbed_total;
-      status_bus.dropped     <= dropped_total;
+      status_bus.absorbed    <= absorbed_total_q;
+      status_bus.dropped     <= dropped_total_q;
       status_bus.reports     <= report_count;
-      status_bus.mon_match   <= match_max;
-      status_bus.mon_update  <= update_max;
-      status_bus.mon_wait    <= wait_max;
+      status_bus.mon_match   <= match_max_q;
+      status_bus.mon_update  <= update_max_q;
+      status_bus.mon_wait    <= wait_max_q;
       status_bus.configured  <= configured;
       status_bus.tag_applied <= tag_applied;
     end
