@@ -83,9 +83,12 @@ set_dont_touch $wrapper_gates
 #  Synthesis
 # -------------------------------------------------------------------------
 
-# Synthesis takes 5% more late derate than the constraints, to leave
-# room for the wires and repair of the layout.
-set_layout_estimate -figures {derate 0.05}
+# Synthesis takes 10% more late derate than the constraints and longer,
+# slower wires than its own estimate. With the default wires and 5% the
+# placed design missed by 300 ps in adders that synthesis had built as
+# ripple chains; with these figures the adders inside the units met at
+# placement and only the paths between far units were left.
+set_layout_estimate -figures {derate 0.10 wires 1.5 wire_lag 0.7}
 
 file delete -force $out_dir/hints
 synthesize -effort high -stages $out_dir/hints
