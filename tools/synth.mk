@@ -10,14 +10,14 @@ SYNTH_NETLIST := $(SYNTH_DIR)/trs_tracker.v
 SYNTH_RTL     := $(wildcard rtl/*.sv)
 SYNTH_SDC     := $(wildcard constraints/*.sdc)
 
-# The placed netlist takes the same job: make eqcheck EQ_NETLIST=...
+# The placed netlist takes the same job: make equiv EQ_NETLIST=...
 EQ_DIR     ?= build/eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 
 # More netlists and library lists for the shape check
 WITHDRAWN_FILES ?=
 
-.PHONY: synth synth-timing eqcheck eqcheck-placed check-withdrawn
+.PHONY: synth synth-timing equiv equiv-placed check-withdrawn
 
 # -------------------------------------------------------------------------
 #  Synthesis
@@ -53,18 +53,18 @@ $(SYNTH_DIR)/timing/units.txt: $(SYNTH_NETLIST) $(SYNTH_SDC) scripts/synth_timin
 # -------------------------------------------------------------------------
 
 # Only exit 0 of eqcheck is a pass: 1 is a difference, 2 no answer.
-eqcheck: $(EQ_NETLIST)
+equiv: $(EQ_NETLIST)
 	tools/eqcheck_job.sh $(EQ_NETLIST) $(SYNTH_DIR) $(EQ_DIR) $(SYNTH_KIT)
 	cd $$(realpath $(EQ_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E 'Verdict|rror' run.log | tail -5; echo "eqcheck: exit $$status for $(EQ_NETLIST)"; exit $$status; }
 
 # The placed design, scan chains stitched, against the RTL
-eqcheck-placed: flow-place
+equiv-placed: flow-place
 	mkdir -p build/eqcheck
 	ODB=$(FLOW_RESULTS)/3_place.odb NETLIST=build/eqcheck/3_place.v \
 	  laypnr -threads 4 -exit scripts/placed_netlist.tcl > build/eqcheck/3_place_netlist.log 2>&1 \
 	  || { tail -20 build/eqcheck/3_place_netlist.log; exit 1; }
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv \
 	  EQ_NETLIST=build/eqcheck/3_place.v EQ_DIR=build/eqcheck/placed
 
 # -------------------------------------------------------------------------
