@@ -1,0 +1,45 @@
+# =========================================================================
+#  Makefile                          TRS path tracker build and sign-off
+# =========================================================================
+
+SHELL := /bin/bash
+
+SIGNOFF_CONFIG := signoff/trs_tracker.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: all kit ci bench early signoff signoff-record xcheck clean
+
+all: synth flow-place
+
+kit:
+	scripts/setup_kit.sh
+
+include tools/synth.mk
+include tools/flow.mk
+include tools/sim.mk
+
+# -------------------------------------------------------------------------
+#  Sign-off
+# -------------------------------------------------------------------------
+
+# Testbench, design description and lock, with mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps on the placed design
+early: flow-def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# The checks run on every landing
+ci:
+	scripts/ci.sh
+
+# Whole sign-off from a clean checkout
+signoff: synth check-withdrawn flow-final xcheck
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+signoff-record: synth flow-final
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/*
