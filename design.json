@@ -51,13 +51,26 @@
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/trk_model_pkg.sv",
+      "tb/trk_tb_stimulus_pkg.sv",
+      "tb/trk_tb_env_pkg.sv",
       "tb/trk_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=repeat",
+      "+test=drift",
+      "+test=close",
+      "+test=dense",
+      "+test=gap",
+      "+test=zero_power",
+      "+test=abandon +verilator+rand+reset+2",
+      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_fab",
+      "+test=reset_commit",
+      "+test=regs"
     ],
     "timescale": "1ns/1ps"
   },
