@@ -374,25 +374,28 @@ module trk_assoc
   //  Assertions
   // -----------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) match_sample |-> match_cycles == 4'd2)
+  // Checks start eight cycles in, when the synchronized core reset has
+  // acted on a random start state.
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (match_sample |-> match_cycles == 4'd2))
     else $error("trk_assoc: match latency of %0d cycles, expected 2", match_cycles);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) issue |=> !issue)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (issue |=> !issue))
     else $error("trk_assoc: candidates issued in consecutive cycles");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> !active || take_marker)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (start |-> !active || take_marker))
     else $error("trk_assoc: start while an association is in progress");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) start && !active |-> start_bank == compare_bank)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (start && !active |-> start_bank == compare_bank))
     else $error("trk_assoc: start_bank changed in the cycle of start");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> !(load_valid && load_bank == start_bank))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (start |-> !(load_valid && load_bank == start_bank)))
     else $error("trk_assoc: start before the bank load has ended");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) load_valid && active |-> load_bank != active_bank)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (load_valid && active |-> load_bank != active_bank))
     else $error("trk_assoc: bank load into the bank under association");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) load_valid && select_valid |-> load_bank != select_bank)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (load_valid && select_valid |-> load_bank != select_bank))
     else $error("trk_assoc: bank load into the bank being updated");
 
 endmodule

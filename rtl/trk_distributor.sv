@@ -294,12 +294,15 @@ module trk_distributor
   //  Assertions
   // -----------------------------------------------------------------------
 
+  // Checks start eight cycles in, when the synchronized core reset has
+  // acted on a random start state.
+
   // Skid capacity
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(skid_valid && pin_valid && prof_ready))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (!(skid_valid && pin_valid && prof_ready)))
     else $error("trk_distributor: pin register overwritten while the skid register is full");
 
   // Beat and abandon apart
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(near_valid && near_abandon))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (!(near_valid && near_abandon)))
     else $error("trk_distributor: beat and abandon in one cycle");
 
 endmodule

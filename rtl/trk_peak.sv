@@ -596,19 +596,22 @@ module trk_peak
   //  Assertions
   // -----------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) push_valid |-> !fifo_full)
+  // Checks start eight cycles in, when the synchronized core reset has
+  // acted on a random start state.
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (push_valid |-> !fifo_full))
     else $error("trk_peak: candidate FIFO overflow");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_valid |-> !(item_valid && end_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (hold_valid |-> !(item_valid && end_valid)))
     else $error("trk_peak: push hold register overflow");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) cand_pop |-> cand_valid)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (cand_pop |-> cand_valid))
     else $error("trk_peak: pop from an empty candidate FIFO");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) step_valid |-> !noise_sum[24])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (step_valid |-> !noise_sum[24]))
     else $error("trk_peak: noise floor update out of range");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) thr_first |-> !thr_second)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (thr_first |-> !thr_second))
     else $error("trk_peak: first beats one cycle apart");
 
 endmodule
