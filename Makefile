@@ -17,6 +17,7 @@ kit:
 include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
+include tools/scan_shift.mk
 
 # -------------------------------------------------------------------------
 #  Sign-off

@@ -14,6 +14,7 @@ steps=(
   equiv-placed
   early
   xcheck
+  scan-shift
 )
 
 passed=0
