@@ -348,9 +348,10 @@ The profile buffer word holds I in bits 11:0 and Q in bits 23:12. Bits
 5.1 Results
 -----------
 
-The report unit takes the sums of one context at a time from the lanes
-in round-robin order, starting after the lane served last, and computes
-the report fields. Every division is a floor division of unsigned
+The report unit holds the sums of each lane in an input register of its
+own, so the long wires from the lanes take a cycle of their own. It
+takes the held sums of one context at a time in round-robin order,
+starting after the lane served last, and computes the report fields. Every division is a floor division of unsigned
 numbers.
 
 ==========================  ================================================
@@ -370,8 +371,9 @@ spread, first arrival 255 and no taps. A context whose taps are valid
 but whose power sum is 0 reports zero mean and spread and divides by
 nothing, and keeps its true tap count and first arrival.
 
-The unit accepts a new context at least every 48 cycles and gives its
-report at most 80 cycles after taking its sums.
+The unit takes a new context from its input registers at least every 48
+cycles and gives its report at most 80 cycles after taking it. Sums
+that wait behind the other three lanes stay in their input register.
 
 5.2 Doppler
 -----------

@@ -40,6 +40,54 @@ module trk_report
   } report_t;
 
   // -----------------------------------------------------------------------
+  //  Lane holding registers
+  // -----------------------------------------------------------------------
+
+  trk_sums_t [NUM_LANES-1:0] held;
+  logic      [NUM_LANES-1:0] held_full;
+  logic      [NUM_LANES-1:0] held_next;
+  logic      [NUM_LANES-1:0] load;
+  logic      [NUM_LANES-1:0] take;
+
+  assign load      = sums_valid & sums_ready;
+  assign held_next = (held_full & ~take) | load;
+
+  // Flags
+  // They run on the free clock, so that sums_valid stays out of the enable
+  // of the unit's clock gate. sums_ready comes straight from a register,
+  // so the long wires to the far lanes carry no logic. It can be high in
+  // the first cycle of a reset, and sums taken then are dropped, as the
+  // lanes drop theirs.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_full  <= '0;
+      sums_ready <= '0;
+    end else begin
+      held_full  <= held_next;
+      sums_ready <= ~held_next;
+    end
+  end
+
+  // Sums, clocked only when taken
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_hold
+    logic      hold_clk;
+    trk_sums_t lane_sums;
+
+    trk_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (load[lane] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      lane_sums <= sums[lane];
+    end
+
+    assign held[lane] = lane_sums;
+  end
+
+  // -----------------------------------------------------------------------
   //  Clock gate
   // -----------------------------------------------------------------------
 
@@ -48,7 +96,7 @@ module trk_report
   logic stage1_full;
   logic stage2_full;
 
-  assign gate_enable = stage1_full || stage2_full || (|sums_valid) || rpt_valid || rst;
+  assign gate_enable = stage1_full || stage2_full || (|held_full) || rpt_valid || rst;
 
   trk_clock_gate u_clock_gate (
     .clk         (clk),
@@ -77,7 +125,7 @@ module trk_report
     chosen_lane = last_lane;
     for (int offset = NUM_LANES; offset >= 1; offset--) begin
       candidate = last_lane + LANE_BITS'(offset);
-      if (sums_valid[candidate]) begin
+      if (held_full[candidate]) begin
         grant            = '0;
         grant[candidate] = 1'b1;
         chosen_lane      = candidate;
@@ -85,9 +133,9 @@ module trk_report
     end
   end
 
-  assign accept     = (|grant) && stage1_free && !rst;
-  assign sums_ready = accept ? grant : '0;
-  assign chosen     = sums[chosen_lane];
+  assign accept = (|grant) && stage1_free && !rst;
+  assign take   = accept ? grant : '0;
+  assign chosen = held[chosen_lane];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
