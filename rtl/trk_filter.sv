@@ -134,15 +134,16 @@ module trk_filter
   //  Slot control pipeline
   // -----------------------------------------------------------------------
 
-  // Stage n holds the slot read n cycles earlier. Stage 7 is the write.
-  logic [7:1]       stage_valid;
-  logic [7:1]       stage_last;
-  logic [7:1][5:0]  stage_slot;
-  logic [7:1][7:0]  stage_stamp;
-  logic [6:1][7:0]  stage_delay;
-  logic [6:1]       stage_born;
-  logic [6:3]       stage_keep;
-  logic [6:1][2:0]  stage_age;
+  // Stage n holds the slot read n cycles earlier. Stage 9 is the write.
+  // The depth must stay odd, so that writes keep to odd cycles.
+  logic [9:1]       stage_valid;
+  logic [9:1]       stage_last;
+  logic [9:1][5:0]  stage_slot;
+  logic [9:1][7:0]  stage_stamp;
+  logic [8:1][7:0]  stage_delay;
+  logic [8:1]       stage_born;
+  logic [8:3]       stage_keep;
+  logic [8:1][2:0]  stage_age;
 
   // Bank fields of the slot
   logic [2:1]       bank_valid;
@@ -163,130 +164,107 @@ module trk_filter
     if (rst)
       stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[6:1], issue};
+      stage_valid <= {stage_valid[8:1], issue};
   end
 
   always_ff @(posedge gated_clk) begin
-    stage_last  <= {stage_last[6:1], slot_count == LAST_SLOT};
-    stage_slot  <= {stage_slot[6:1], slot_count};
-    stage_stamp <= {stage_stamp[6:1], now};
-    stage_delay <= {stage_delay[5:1], rd_delay};
-    stage_born  <= {stage_born[5:1], rd_born};
+    stage_last  <= {stage_last[8:1], slot_count == LAST_SLOT};
+    stage_slot  <= {stage_slot[8:1], slot_count};
+    stage_stamp <= {stage_stamp[8:1], now};
+    stage_delay <= {stage_delay[7:1], rd_delay};
+    stage_born  <= {stage_born[7:1], rd_born};
 
     bank_valid   <= {bank_valid[1], rd_valid};
     bank_claimed <= {bank_claimed[1], rd_claimed};
 
-    stage_age[1] <= rd_age;
-    stage_age[2] <= stage_age[1];
-    stage_age[3] <= age_new;
-    stage_age[4] <= stage_age[3];
-    stage_age[5] <= stage_age[4];
-    stage_age[6] <= stage_age[5];
+    stage_age[1]   <= rd_age;
+    stage_age[2]   <= stage_age[1];
+    stage_age[3]   <= age_new;
+    stage_age[8:4] <= stage_age[7:3];
 
-    stage_keep[3] <= keep_tap;
-    stage_keep[4] <= stage_keep[3];
-    stage_keep[5] <= stage_keep[4];
-    stage_keep[6] <= stage_keep[5];
+    stage_keep[3]   <= keep_tap;
+    stage_keep[8:4] <= stage_keep[7:3];
   end
 
   // -----------------------------------------------------------------------
-  //  Stage 2: products and gain difference
+  //  Stage 2: read data into the filter
   // -----------------------------------------------------------------------
 
-  logic signed [11:0] sample_i;
-  logic signed [11:0] sample_q;
-  logic signed [11:0] last_i;
-  logic signed [11:0] last_q;
-  logic signed [13:0] gain_i;
-  logic signed [13:0] gain_q;
-  logic        [23:0] power_old;
-  logic signed [19:0] corr_i;
-  logic signed [19:0] corr_q;
-
-  // A born tap starts from zero gain and power with no shift, so the
-  // recursions give 4x and the sample power exactly.
-  assign sample_i  = sample_word[11:0];
-  assign sample_q  = sample_word[23:12];
-  assign last_i    = tap_word_b[11:0];
-  assign last_q    = tap_word_b[23:12];
-  assign gain_i    = stage_born[2] ? 14'sd0 : tap_fields_a[13:0];
-  assign gain_q    = stage_born[2] ? 14'sd0 : tap_fields_a[27:14];
-  assign power_old = stage_born[2] ? 24'd0 : tap_fields_a[51:28];
-  assign corr_i    = tap_word_b[43:24];
-  assign corr_q    = tap_word_b[63:44];
-
-  logic signed [13:0] sample_i4;
-  logic signed [13:0] sample_q4;
-  logic signed [14:0] gain_diff_i;
-  logic signed [14:0] gain_diff_q;
-
-  assign sample_i4   = {sample_i, 2'b00};
-  assign sample_q4   = {sample_q, 2'b00};
-  assign gain_diff_i = 15'(sample_i4) - 15'(gain_i);
-  assign gain_diff_q = 15'(sample_q4) - 15'(gain_q);
-
-  logic signed [23:0] product_ii;
-  logic signed [23:0] product_qq;
-  logic signed [23:0] product_qi;
-  logic signed [23:0] product_iq;
-  logic signed [23:0] product_pi;
-  logic signed [23:0] product_pq;
-  logic signed [14:0] stage3_gain_diff_i;
-  logic signed [14:0] stage3_gain_diff_q;
+  // The read data registers sit at the macros, so this stage only carries
+  // them across to the filter before any arithmetic.
   logic signed [13:0] stage3_gain_i;
   logic signed [13:0] stage3_gain_q;
   logic        [23:0] stage3_power;
   logic signed [19:0] stage3_corr_i;
   logic signed [19:0] stage3_corr_q;
+  logic signed [11:0] stage3_last_i;
+  logic signed [11:0] stage3_last_q;
   logic        [23:0] stage3_sample;
 
+  // A born tap starts from zero gain and power with no shift, so the
+  // recursions give 4x and the sample power exactly.
   always_ff @(posedge gated_clk) begin
-    product_ii        <= sample_i * last_i;
-    product_qq        <= sample_q * last_q;
-    product_qi        <= sample_q * last_i;
-    product_iq        <= sample_i * last_q;
-    product_pi        <= sample_i * sample_i;
-    product_pq        <= sample_q * sample_q;
-    stage3_gain_diff_i <= gain_diff_i;
-    stage3_gain_diff_q <= gain_diff_q;
-    stage3_gain_i      <= gain_i;
-    stage3_gain_q      <= gain_q;
-    stage3_power       <= power_old;
-    stage3_corr_i      <= corr_i;
-    stage3_corr_q      <= corr_q;
-    stage3_sample      <= sample_word;
+    stage3_gain_i <= stage_born[2] ? 14'sd0 : tap_fields_a[13:0];
+    stage3_gain_q <= stage_born[2] ? 14'sd0 : tap_fields_a[27:14];
+    stage3_power  <= stage_born[2] ? 24'd0 : tap_fields_a[51:28];
+    stage3_corr_i <= tap_word_b[43:24];
+    stage3_corr_q <= tap_word_b[63:44];
+    stage3_last_i <= tap_word_b[11:0];
+    stage3_last_q <= tap_word_b[23:12];
+    stage3_sample <= sample_word;
   end
 
   // -----------------------------------------------------------------------
-  //  Stage 3: correlator and power differences, gain shift
+  //  Stage 3: partial products, gain update
   // -----------------------------------------------------------------------
 
-  // (r >>> 4) - corr is formed as (r - 16 corr) >>> 4, which is the same
-  // value, so the product sum and the difference share one adder.
-  logic signed [21:0] corr_diff_i;
-  logic signed [21:0] corr_diff_q;
-  logic signed [25:0] power_diff;
-  logic signed [23:0] corr16_i;
-  logic signed [23:0] corr16_q;
-  logic signed [24:0] power_old_signed;
+  // Every product takes the sample as its second factor, split into a
+  // signed high part and an unsigned low part of six bits each.
+  logic signed [11:0] sample_i;
+  logic signed [11:0] sample_q;
+  logic signed [5:0]  sample_i_high;
+  logic signed [5:0]  sample_q_high;
+  logic signed [6:0]  sample_i_low;
+  logic signed [6:0]  sample_q_low;
+
+  assign sample_i      = stage3_sample[11:0];
+  assign sample_q      = stage3_sample[23:12];
+  assign sample_i_high = sample_i[11:6];
+  assign sample_q_high = sample_q[11:6];
+  assign sample_i_low  = {1'b0, sample_i[5:0]};
+  assign sample_q_low  = {1'b0, sample_q[5:0]};
+
+  // Every new field fits its own width, so the steps are cut to that width
+  // and the sums formed there.
+  logic signed [13:0] sample_i4;
+  logic signed [13:0] sample_q4;
+  logic signed [14:0] gain_diff_i;
+  logic signed [14:0] gain_diff_q;
   logic        [3:0]  gain_shift_slot;
-  logic        [3:0]  power_shift_slot;
+  logic signed [13:0] gain_step_i;
+  logic signed [13:0] gain_step_q;
 
-  assign corr16_i         = {stage3_corr_i, 4'b0000};
-  assign corr16_q         = {stage3_corr_q, 4'b0000};
-  assign power_old_signed = {1'b0, stage3_power};
-  assign corr_diff_i      = 22'((26'(product_ii) + 26'(product_qq) - 26'(corr16_i)) >>> 4);
-  assign corr_diff_q      = 22'((26'(product_qi) - 26'(product_iq) - 26'(corr16_q)) >>> 4);
-  assign power_diff       = 26'(product_pi) + 26'(product_pq) - 26'(power_old_signed);
-  assign gain_shift_slot  = stage_born[3] ? 4'd0 : gain_shift;
-  assign power_shift_slot = stage_born[3] ? 4'd0 : power_shift;
+  assign sample_i4       = {sample_i, 2'b00};
+  assign sample_q4       = {sample_q, 2'b00};
+  assign gain_diff_i     = 15'(sample_i4) - 15'(stage3_gain_i);
+  assign gain_diff_q     = 15'(sample_q4) - 15'(stage3_gain_q);
+  assign gain_shift_slot = stage_born[3] ? 4'd0 : gain_shift;
+  assign gain_step_i     = 14'(gain_diff_i >>> gain_shift_slot);
+  assign gain_step_q     = 14'(gain_diff_q >>> gain_shift_slot);
 
-  logic signed [21:0] stage4_corr_diff_i;
-  logic signed [21:0] stage4_corr_diff_q;
-  logic signed [25:0] stage4_power_diff;
-  logic signed [13:0] stage4_gain_step_i;
-  logic signed [13:0] stage4_gain_step_q;
-  logic        [3:0]  stage4_power_shift;
+  // Partial products, high and low
+  logic signed [17:0] partial_ii_high;
+  logic signed [17:0] partial_ii_low;
+  logic signed [17:0] partial_qq_high;
+  logic signed [17:0] partial_qq_low;
+  logic signed [17:0] partial_qi_high;
+  logic signed [17:0] partial_qi_low;
+  logic signed [17:0] partial_iq_high;
+  logic signed [17:0] partial_iq_low;
+  logic signed [17:0] partial_pi_high;
+  logic signed [17:0] partial_pi_low;
+  logic signed [17:0] partial_pq_high;
+  logic signed [17:0] partial_pq_low;
   logic signed [13:0] stage4_gain_i;
   logic signed [13:0] stage4_gain_q;
   logic        [23:0] stage4_power;
@@ -295,14 +273,20 @@ module trk_filter
   logic        [23:0] stage4_sample;
 
   always_ff @(posedge gated_clk) begin
-    stage4_corr_diff_i <= corr_diff_i;
-    stage4_corr_diff_q <= corr_diff_q;
-    stage4_power_diff  <= power_diff;
-    stage4_gain_step_i <= 14'(stage3_gain_diff_i >>> gain_shift_slot);
-    stage4_gain_step_q <= 14'(stage3_gain_diff_q >>> gain_shift_slot);
-    stage4_power_shift <= power_shift_slot;
-    stage4_gain_i      <= stage3_gain_i;
-    stage4_gain_q      <= stage3_gain_q;
+    partial_ii_high    <= 18'(stage3_last_i) * 18'(sample_i_high);
+    partial_ii_low     <= 18'(stage3_last_i) * 18'(sample_i_low);
+    partial_qq_high    <= 18'(stage3_last_q) * 18'(sample_q_high);
+    partial_qq_low     <= 18'(stage3_last_q) * 18'(sample_q_low);
+    partial_qi_high    <= 18'(stage3_last_i) * 18'(sample_q_high);
+    partial_qi_low     <= 18'(stage3_last_i) * 18'(sample_q_low);
+    partial_iq_high    <= 18'(stage3_last_q) * 18'(sample_i_high);
+    partial_iq_low     <= 18'(stage3_last_q) * 18'(sample_i_low);
+    partial_pi_high    <= 18'(sample_i) * 18'(sample_i_high);
+    partial_pi_low     <= 18'(sample_i) * 18'(sample_i_low);
+    partial_pq_high    <= 18'(sample_q) * 18'(sample_q_high);
+    partial_pq_low     <= 18'(sample_q) * 18'(sample_q_low);
+    stage4_gain_i      <= stage3_gain_i + gain_step_i;
+    stage4_gain_q      <= stage3_gain_q + gain_step_q;
     stage4_power       <= stage3_power;
     stage4_corr_i      <= stage3_corr_i;
     stage4_corr_q      <= stage3_corr_q;
@@ -310,20 +294,23 @@ module trk_filter
   end
 
   // -----------------------------------------------------------------------
-  //  Stage 4: correlator and power shifts, gain sum
+  //  Stage 4: product sums
   // -----------------------------------------------------------------------
 
-  // Every new field fits its own width, so the steps are cut to that width
-  // and the sums formed there.
-  logic signed [13:0] gain_sum_i;
-  logic signed [13:0] gain_sum_q;
+  logic signed [24:0] product_i;
+  logic signed [24:0] product_q;
+  logic        [23:0] product_power;
 
-  assign gain_sum_i = stage4_gain_i + stage4_gain_step_i;
-  assign gain_sum_q = stage4_gain_q + stage4_gain_step_q;
+  assign product_i     = (25'(partial_ii_high) <<< 6) + 25'(partial_ii_low)
+                       + (25'(partial_qq_high) <<< 6) + 25'(partial_qq_low);
+  assign product_q     = (25'(partial_qi_high) <<< 6) + 25'(partial_qi_low)
+                       - (25'(partial_iq_high) <<< 6) - 25'(partial_iq_low);
+  assign product_power = 24'((25'(partial_pi_high) <<< 6) + 25'(partial_pi_low)
+                           + (25'(partial_pq_high) <<< 6) + 25'(partial_pq_low));
 
-  logic signed [19:0] stage5_corr_step_i;
-  logic signed [19:0] stage5_corr_step_q;
-  logic        [23:0] stage5_power_step;
+  logic signed [24:0] stage5_product_i;
+  logic signed [24:0] stage5_product_q;
+  logic        [23:0] stage5_sample_power;
   logic signed [13:0] stage5_gain_i;
   logic signed [13:0] stage5_gain_q;
   logic        [23:0] stage5_power;
@@ -332,29 +319,38 @@ module trk_filter
   logic        [23:0] stage5_sample;
 
   always_ff @(posedge gated_clk) begin
-    stage5_corr_step_i <= 20'(stage4_corr_diff_i >>> corr_shift);
-    stage5_corr_step_q <= 20'(stage4_corr_diff_q >>> corr_shift);
-    stage5_power_step  <= 24'(stage4_power_diff >>> stage4_power_shift);
-    stage5_gain_i      <= gain_sum_i;
-    stage5_gain_q      <= gain_sum_q;
-    stage5_power       <= stage4_power;
-    stage5_corr_i      <= stage4_corr_i;
-    stage5_corr_q      <= stage4_corr_q;
-    stage5_sample      <= stage4_sample;
+    stage5_product_i    <= product_i;
+    stage5_product_q    <= product_q;
+    stage5_sample_power <= product_power;
+    stage5_gain_i       <= stage4_gain_i;
+    stage5_gain_q       <= stage4_gain_q;
+    stage5_power        <= stage4_power;
+    stage5_corr_i       <= stage4_corr_i;
+    stage5_corr_q       <= stage4_corr_q;
+    stage5_sample       <= stage4_sample;
   end
 
   // -----------------------------------------------------------------------
-  //  Stage 5: correlator and power sums
+  //  Stage 5: correlator and power differences
   // -----------------------------------------------------------------------
 
-  logic signed [19:0] corr_sum_i;
-  logic signed [19:0] corr_sum_q;
-  logic        [23:0] power_sum;
+  // (r >>> 4) - corr is formed as (r - 16 corr) >>> 4, which is the same
+  // value, so one full-width subtraction serves both.
+  logic signed [21:0] corr_diff_i;
+  logic signed [21:0] corr_diff_q;
+  logic signed [25:0] power_diff;
+  logic signed [23:0] corr16_i;
+  logic signed [23:0] corr16_q;
 
-  assign corr_sum_i = stage5_corr_i + stage5_corr_step_i;
-  assign corr_sum_q = stage5_corr_q + stage5_corr_step_q;
-  assign power_sum  = stage5_power + stage5_power_step;
+  assign corr16_i    = {stage5_corr_i, 4'b0000};
+  assign corr16_q    = {stage5_corr_q, 4'b0000};
+  assign corr_diff_i = 22'((26'(stage5_product_i) - 26'(corr16_i)) >>> 4);
+  assign corr_diff_q = 22'((26'(stage5_product_q) - 26'(corr16_q)) >>> 4);
+  assign power_diff  = 26'(stage5_sample_power) - 26'(stage5_power);
 
+  logic signed [21:0] stage6_corr_diff_i;
+  logic signed [21:0] stage6_corr_diff_q;
+  logic signed [25:0] stage6_power_diff;
   logic signed [13:0] stage6_gain_i;
   logic signed [13:0] stage6_gain_q;
   logic        [23:0] stage6_power;
@@ -363,16 +359,77 @@ module trk_filter
   logic        [23:0] stage6_sample;
 
   always_ff @(posedge gated_clk) begin
-    stage6_gain_i <= stage5_gain_i;
-    stage6_gain_q <= stage5_gain_q;
-    stage6_power  <= power_sum;
-    stage6_corr_i <= corr_sum_i;
-    stage6_corr_q <= corr_sum_q;
-    stage6_sample <= stage5_sample;
+    stage6_corr_diff_i <= corr_diff_i;
+    stage6_corr_diff_q <= corr_diff_q;
+    stage6_power_diff  <= power_diff;
+    stage6_gain_i      <= stage5_gain_i;
+    stage6_gain_q      <= stage5_gain_q;
+    stage6_power       <= stage5_power;
+    stage6_corr_i      <= stage5_corr_i;
+    stage6_corr_q      <= stage5_corr_q;
+    stage6_sample      <= stage5_sample;
   end
 
   // -----------------------------------------------------------------------
-  //  Stage 6: new tap word
+  //  Stage 6: correlator and power shifts
+  // -----------------------------------------------------------------------
+
+  logic [3:0] power_shift_slot;
+
+  assign power_shift_slot = stage_born[6] ? 4'd0 : power_shift;
+
+  logic signed [19:0] stage7_corr_step_i;
+  logic signed [19:0] stage7_corr_step_q;
+  logic        [23:0] stage7_power_step;
+  logic signed [13:0] stage7_gain_i;
+  logic signed [13:0] stage7_gain_q;
+  logic        [23:0] stage7_power;
+  logic signed [19:0] stage7_corr_i;
+  logic signed [19:0] stage7_corr_q;
+  logic        [23:0] stage7_sample;
+
+  always_ff @(posedge gated_clk) begin
+    stage7_corr_step_i <= 20'(stage6_corr_diff_i >>> corr_shift);
+    stage7_corr_step_q <= 20'(stage6_corr_diff_q >>> corr_shift);
+    stage7_power_step  <= 24'(stage6_power_diff >>> power_shift_slot);
+    stage7_gain_i      <= stage6_gain_i;
+    stage7_gain_q      <= stage6_gain_q;
+    stage7_power       <= stage6_power;
+    stage7_corr_i      <= stage6_corr_i;
+    stage7_corr_q      <= stage6_corr_q;
+    stage7_sample      <= stage6_sample;
+  end
+
+  // -----------------------------------------------------------------------
+  //  Stage 7: correlator and power sums
+  // -----------------------------------------------------------------------
+
+  logic signed [19:0] corr_sum_i;
+  logic signed [19:0] corr_sum_q;
+  logic        [23:0] power_sum;
+
+  assign corr_sum_i = stage7_corr_i + stage7_corr_step_i;
+  assign corr_sum_q = stage7_corr_q + stage7_corr_step_q;
+  assign power_sum  = stage7_power + stage7_power_step;
+
+  logic signed [13:0] stage8_gain_i;
+  logic signed [13:0] stage8_gain_q;
+  logic        [23:0] stage8_power;
+  logic signed [19:0] stage8_corr_i;
+  logic signed [19:0] stage8_corr_q;
+  logic        [23:0] stage8_sample;
+
+  always_ff @(posedge gated_clk) begin
+    stage8_gain_i <= stage7_gain_i;
+    stage8_gain_q <= stage7_gain_q;
+    stage8_power  <= power_sum;
+    stage8_corr_i <= corr_sum_i;
+    stage8_corr_q <= corr_sum_q;
+    stage8_sample <= stage7_sample;
+  end
+
+  // -----------------------------------------------------------------------
+  //  Stage 8: new tap word
   // -----------------------------------------------------------------------
 
   logic [63:0] word_a;
@@ -380,29 +437,29 @@ module trk_filter
   logic [19:0] corr_new_i;
   logic [19:0] corr_new_q;
 
-  assign corr_new_i = stage_born[6] ? 20'd0 : stage6_corr_i;
-  assign corr_new_q = stage_born[6] ? 20'd0 : stage6_corr_q;
-  assign word_a     = {stage6_power, stage6_gain_q, stage6_gain_i, stage_age[6], 1'b1, stage_delay[6]};
-  assign word_b     = {corr_new_q, corr_new_i, stage6_sample};
+  assign corr_new_i = stage_born[8] ? 20'd0 : stage8_corr_i;
+  assign corr_new_q = stage_born[8] ? 20'd0 : stage8_corr_q;
+  assign word_a     = {stage8_power, stage8_gain_q, stage8_gain_i, stage_age[8], 1'b1, stage_delay[8]};
+  assign word_b     = {corr_new_q, corr_new_i, stage8_sample};
 
   logic write_keep;
 
   always_ff @(posedge gated_clk) begin
-    if (stage_keep[6]) begin
+    if (stage_keep[8]) begin
       write_word_a <= word_a;
       write_word_b <= word_b;
     end else begin
       write_word_a <= '0;
       write_word_b <= '0;
     end
-    write_keep <= stage_keep[6];
+    write_keep <= stage_keep[8];
   end
 
-  assign slot_write    = stage_valid[7];
-  assign write_slot    = stage_slot[7];
-  assign done          = stage_valid[7] & stage_last[7];
-  assign update_sample = stage_valid[7];
-  assign update_cycles = now - stage_stamp[7];
+  assign slot_write    = stage_valid[9];
+  assign write_slot    = stage_slot[9];
+  assign done          = stage_valid[9] & stage_last[9];
+  assign update_sample = stage_valid[9];
+  assign update_cycles = now - stage_stamp[9];
 
   // -----------------------------------------------------------------------
   //  Report sums
@@ -421,31 +478,34 @@ module trk_filter
   assign tap_corr_i = write_word_b[43:24];
   assign tap_corr_q = write_word_b[63:44];
 
-  // Power times delay products
+  // Power times delay products. The second product is split on the delay
+  // nibbles, and the accumulator adds both halves.
   logic        sum1_valid;
   logic        sum1_last;
   logic [31:0] sum1_power_delay;
   logic [7:0]  sum1_delay;
   logic        sum2_valid;
   logic        sum2_last;
-  logic [39:0] sum2_power_delay2;
+  logic [35:0] sum2_power_delay2_low;
+  logic [35:0] sum2_power_delay2_high;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       sum1_valid <= 1'b0;
       sum2_valid <= 1'b0;
     end else begin
-      sum1_valid <= stage_valid[7];
+      sum1_valid <= stage_valid[9];
       sum2_valid <= sum1_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    sum1_last         <= stage_last[7];
-    sum1_power_delay  <= tap_power * tap_delay;
-    sum1_delay        <= tap_delay;
-    sum2_last         <= sum1_last;
-    sum2_power_delay2 <= sum1_power_delay * sum1_delay;
+    sum1_last              <= stage_last[9];
+    sum1_power_delay       <= tap_power * tap_delay;
+    sum1_delay             <= tap_delay;
+    sum2_last              <= sum1_last;
+    sum2_power_delay2_low  <= sum1_power_delay * sum1_delay[3:0];
+    sum2_power_delay2_high <= sum1_power_delay * sum1_delay[7:4];
   end
 
   assign final_sum = sum2_valid & sum2_last;
@@ -471,7 +531,7 @@ module trk_filter
       first_delay      <= 8'd255;
       tap_count        <= '0;
     end else begin
-      if (stage_valid[7]) begin
+      if (stage_valid[9]) begin
         sum_power  <= sum_power + 30'(tap_power);
         sum_corr_i <= sum_corr_i + 26'(tap_corr_i);
         sum_corr_q <= sum_corr_q + 26'(tap_corr_q);
@@ -482,7 +542,7 @@ module trk_filter
       if (sum1_valid)
         sum_power_delay <= sum_power_delay + 38'(sum1_power_delay);
       if (sum2_valid)
-        sum_power_delay2 <= sum_power_delay2 + 46'(sum2_power_delay2);
+        sum_power_delay2 <= sum_power_delay2 + 46'(sum2_power_delay2_low) + (46'(sum2_power_delay2_high) << 4);
     end
   end
 

@@ -809,35 +809,38 @@ module trk_lane
   //  Assertions
   // -----------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) match_sample |-> match_cycles == 4'd2)
+  // Checks start eight cycles in, when the synchronized core reset has
+  // acted on a random start state.
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (match_sample |-> match_cycles == 4'd2))
     else $error("trk_lane %0d: match latency of %0d cycles, expected 2", LANE, match_cycles);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) update_sample |-> update_cycles <= 8'd10)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (update_sample |-> update_cycles <= 8'd10))
     else $error("trk_lane %0d: update latency of %0d cycles, bound 10", LANE, update_cycles);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({slot_write, load_read, slot_read}))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> ($onehot0({slot_write, load_read, slot_read})))
     else $error("trk_lane %0d: tap macro A requested twice in one cycle", LANE);
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   slot_read |-> !(buffer_write && buffer_write_index == filter_bank))
+                   $past(1'b1, 8) |-> (slot_read |-> !(buffer_write && buffer_write_index == filter_bank)))
     else $error("trk_lane %0d: profile buffer read and written in one cycle", LANE);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) first_beat |-> !profile_busy[next_index])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (first_beat |-> !profile_busy[next_index]))
     else $error("trk_lane %0d: first beat without a free buffer and bank", LANE);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) first_beat |-> !busy_sets[beat.set])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (first_beat |-> !busy_sets[beat.set]))
     else $error("trk_lane %0d: first beat of a set still in the lane", LANE);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(&load_pending))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (!(&load_pending)))
     else $error("trk_lane %0d: two bank loads waiting", LANE);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) assoc_push |-> assoc_count != 2'd2 || assoc_start)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (assoc_push |-> assoc_count != 2'd2 || assoc_start))
     else $error("trk_lane %0d: association queue overflow", LANE);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) filter_push |-> filter_count != 2'd2 || filter_start)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (filter_push |-> filter_count != 2'd2 || filter_start))
     else $error("trk_lane %0d: filter queue overflow", LANE);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) assoc_start |-> profile_busy[assoc_head] && profile_enabled[assoc_head])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (assoc_start |-> profile_busy[assoc_head] && profile_enabled[assoc_head]))
     else $error("trk_lane %0d: association of a profile not in the lane", LANE);
 
 endmodule

@@ -362,14 +362,17 @@ module trk_report
   //  Assertions
   // -----------------------------------------------------------------------
 
+  // Checks start eight cycles in, when the synchronized core reset has
+  // acted on a random start state.
+
   // Delays of at most 255 keep sd below 256 spow and sdd below 65536 spow,
   // which the quotient widths rely on.
   mean_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    accept && (chosen.spow != '0) |-> (chosen.sd[37:8] < chosen.spow))
+    $past(1'b1, 8) |-> (accept && (chosen.spow != '0) |-> (chosen.sd[37:8] < chosen.spow)))
     else $error("report: sd of lane %0d out of range", chosen_lane);
 
   msq_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    accept && (chosen.spow != '0) |-> (chosen.sdd[45:16] < chosen.spow))
+    $past(1'b1, 8) |-> (accept && (chosen.spow != '0) |-> (chosen.sdd[45:16] < chosen.spow)))
     else $error("report: sdd of lane %0d out of range", chosen_lane);
 
 endmodule
