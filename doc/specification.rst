@@ -417,11 +417,12 @@ on its reset synchronously.
 =================  ==========================================================
 Reset              Behaviour
 =================  ==========================================================
-``core_rst_n``     Asserted asynchronously. A three-stage synchronizer on
-                   ``core_clk`` gives the core reset, which therefore begins
-                   and ends three ``core_clk`` edges after the pin.
-                   ``test_mode`` bypasses the synchronizer. Minimum length
-                   16 ``core_clk`` cycles.
+``core_rst_n``     Asserted asynchronously. A two-stage synchronizer on
+                   ``core_clk`` and a reset register behind it give the core
+                   reset, which therefore begins and ends three ``core_clk``
+                   edges after the pin. ``test_mode`` bypasses the
+                   synchronizer but not the register. Minimum length 16
+                   ``core_clk`` cycles.
 ``fab_rst_n``      The AHB reset, asserted and released on a ``fab_clk``
                    edge and timed like the AHB inputs. Minimum length 4
                    ``fab_clk`` cycles.

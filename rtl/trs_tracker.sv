@@ -57,7 +57,7 @@ module trs_tracker
   logic core_rst;
 
   trk_sync #(
-    .STAGES    (3),
+    .STAGES    (2),
     .RESET_VAL (1'b0)
   ) u_core_rst_sync (
     .clk (core_clk),
@@ -66,7 +66,12 @@ module trs_tracker
     .q   (core_rst_n_sync)
   );
 
-  assign core_rst = test_mode ? ~core_rst_n : ~core_rst_n_sync;
+  // The test bypass sits before a register of its own, so that synthesis
+  // cannot spread the raw pin into the logic of every flop, where case
+  // analysis in functional mode would no longer cut it.
+  always_ff @(posedge core_clk) begin
+    core_rst <= test_mode ? ~core_rst_n : ~core_rst_n_sync;
+  end
 
   // -----------------------------------------------------------------------
   //  Registers and crossings

@@ -78,3 +78,39 @@ output_ns = [0.0, 1.1]
 name       = "scan_*"
 input_pct  = [0, 40]
 output_pct = [0, 40]
+
+# ----------------------------------------------------------------------
+#  Netlist structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "an AHB-Lite slave without wait states treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so only htrans[1] is read"
+
+# ----------------------------------------------------------------------
+#  Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "the core reset pin is asynchronous and reaches only its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.commit_req", "u_regs.commit_ack", "u_regs.status_req", "u_regs.status_ack"]
+reason = "four-phase request and acknowledge of the configuration and status exchanges"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.commit_bus"]
+to     = ["u_regs.cfg_active", "u_regs.tag_applied"]
+reason = "held configuration bus, loaded only while no request is up and sampled by the core on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.status_bus"]
+to     = ["u_regs.status_copy"]
+reason = "held status snapshot, loaded only while no request is up and sampled by the fabric on its synchronized request"
