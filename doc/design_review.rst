@@ -1,0 +1,143 @@
+.. =========================================================================
+..  design_review.rst                   review findings and their coverage
+.. =========================================================================
+
+==================================
+TRS Path Tracker Design Review
+==================================
+
+1 Findings
+==========
+
+The implementation plan was reviewed against the requirements before
+design work, and a second reading of the plan added three cases. Each
+finding below has a failing case that the plan allowed. The table gives
+its severity, the fix now in the specification, and the bench run or
+layout run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Filter n waited for the bank load of profile n+1 while a repeated
+       set waited for filter n, so ``prof_ready`` stayed low for good,
+       and the last profile before a gap was not reported.
+     - serious
+     - Filter n starts when association n has ended (specification 4.1);
+       a repeated set waits for the filter's last write (3.2).
+     - ``test=repeat``
+   * - O2
+     - Taps at 21 (slot 0) and 19 (slot 1) drifting up by one bin: a tie
+       to the lowest slot gave candidate 20 to slot 0, so slot 0
+       correlated two paths.
+     - serious
+     - Taps in range are taken in the order of offset 0, -1, +1, -2, +2
+       (4.4).
+     - ``test=drift``
+   * - O3
+     - Paths at 20 and 22 in a fresh context: candidate 22 moved the tap
+       just born at 20.
+     - minor
+     - A moved or born tap is claimed for the rest of the profile; a
+       candidate whose taps in range are all claimed is absorbed (4.4).
+     - ``test=close``
+   * - O4
+     - The latency monitors had no defined start and end, and the densest
+       stream read about 34 and 300 cycles against bounds of 2 and 10.
+     - minor
+     - Match latency is issue to bank update, update latency is slot read
+       to write, the candidate wait is its own figure (6.4).
+     - ``test=dense``
+   * - L1
+     - A clock gate closed through reset kept old or random values in
+       gated registers, so ``rpt_valid`` could be high or unknown after
+       reset.
+     - serious
+     - Every clock gate's enable includes its domain's reset (6.1).
+     - ``test=reset_core``, four-state run
+   * - L2
+     - An abandoned first profile after enable left unwritten tap RAM in
+       use as 32 false taps.
+     - serious
+     - A context stays fresh until one of its filter passes completes
+       (4.2).
+     - ``test=abandon``
+   * - L3
+     - A fabric reset during the commit handshake cleared the bus the
+       core was sampling; a core reset in the acknowledge phase could
+       apply a commit twice.
+     - serious
+     - The held bus is a copy without reset, a fabric reset clears only
+       the request, and a commit that overlaps a core reset may or may not
+       apply, as ``STATUS`` shows (6.2).
+     - ``test=reset_commit``
+   * - L4
+     - The slave left a synchronizer two edges after the master left the
+       fabric reset and lost the first write.
+     - serious
+     - ``fab_rst_n`` is the AHB reset released on a ``fab_clk`` edge, with
+       no synchronizer (6.1).
+     - ``test=reset_fab``
+   * - B1
+     - Each arm held eight macros and two lanes at about 89% cell density
+       against 8% in the lower-left square.
+     - serious
+     - Each lane pair also takes its half of the lower-left square, split
+       on the diagonal; density is checked per region.
+     - placement run, floorplan check
+   * - B2
+     - With vertical pin edges only the innermost macro column faced the
+       lane logic.
+     - serious
+     - Macros in facing pairs (MY, channel, R0), channel nets over the
+       macros on M5 to M7.
+     - global route, layout picture
+   * - B3
+     - 330 to 420 ps of insertion delay was charged against the report
+       output budget.
+     - none
+     - Port budgets count from the mean clock arrival at the port
+       registers, which must lie within 30 ps of it.
+     - sign-off clocks check
+   * - B4
+     - 928 macro inputs each miss hold by about 27 ps at FF.
+     - minor
+     - The channels leave room for the delay cells.
+     - routed hold at FF, cell count in the run record
+   * - R1
+     - A sidelobe at 98 with a dip at 99 before an established tap at 100
+       moved the tap to 98, and candidate 100 was absorbed.
+     - serious
+     - A candidate followed by another two or three bins later is flagged
+       close and takes no tap at offset +2 (4.3, 4.4).
+     - ``test=close``
+   * - R2
+     - A 10-cycle gap after every profile let the filter hold tap macro A
+       and refuse the next first beat, so a symbol took about 2,700
+       cycles.
+     - serious
+     - A profile of another set is admitted while a filter runs; the bank
+       load pauses the filter between slots (4.1).
+     - ``test=gap``
+   * - R3
+     - A context with a valid tap whose power decayed to 0 divided 0 by 0
+       and reported a mean delay near 256 bins.
+     - serious
+     - The divisions are skipped when the power sum is 0, giving zero
+       mean and spread with the true tap count (5.1).
+     - ``test=zero_power``
+
+2 Cases not yet worked through
+==============================
+
+The reviews did not work through zero-tap reports beyond the rule of
+specification 5.1, ``rpt_valid`` during a core reset, or scan and
+``test_mode`` exit. The bench covers the first two in ``test=zero_power``
+and ``test=reset_core``. Scan shift is covered by the scan shift
+simulation of the layout flow. Leaving ``test_mode`` is not yet tested.
