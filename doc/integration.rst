@@ -65,5 +65,5 @@ Scan has 16 chains: 15 on ``core_clk`` and one on ``fab_clk``, each with
 its own ``scan_in`` and ``scan_out`` pin. The flops of ASAP7 have only an
 inverted output, so a chain inverts its data once a flop; the chain
 record of the flow gives each chain's length and the polarity at its
-output. In ``test_mode`` the core reset synchronizer is bypassed and the
+output. The core reset register is a scan flop. In ``test_mode`` the
 macros are held disabled.

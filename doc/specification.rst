@@ -420,9 +420,9 @@ Reset              Behaviour
 ``core_rst_n``     Asserted asynchronously. A two-stage synchronizer on
                    ``core_clk`` and a reset register behind it give the core
                    reset, which therefore begins and ends three ``core_clk``
-                   edges after the pin. ``test_mode`` bypasses the
-                   synchronizer but not the register. Minimum length 16
-                   ``core_clk`` cycles.
+                   edges after the pin. The reset register is a scan flop,
+                   so in test the core reset is set through the scan
+                   chains. Minimum length 16 ``core_clk`` cycles.
 ``fab_rst_n``      The AHB reset, asserted and released on a ``fab_clk``
                    edge and timed like the AHB inputs. Minimum length 4
                    ``fab_clk`` cycles.
@@ -497,8 +497,7 @@ the RTL hold the match and update bounds on every run.
 
 Scan is full. Every flop is in one of 16 chains, each within one clock
 domain, and no chain ends on the first stage of a synchronizer. In
-``test_mode`` the core reset synchronizer is bypassed and every macro's
-``ce_in`` is held low. ``scan_en`` drives the test enable of every clock
+``test_mode`` every macro's ``ce_in`` is held low. ``scan_en`` drives the test enable of every clock
 gate. The scan chains are stitched in the layout flow, so ``scan_out`` is
 0 in the RTL.
 

@@ -66,11 +66,10 @@ module trs_tracker
     .q   (core_rst_n_sync)
   );
 
-  // The test bypass sits before a register of its own, so that synthesis
-  // cannot spread the raw pin into the logic of every flop, where case
-  // analysis in functional mode would no longer cut it.
+  // The reset register is a scan flop, so scan sets the core reset
+  // directly and the pin needs no test bypass around the synchronizer.
   always_ff @(posedge core_clk) begin
-    core_rst <= test_mode ? ~core_rst_n : ~core_rst_n_sync;
+    core_rst <= ~core_rst_n_sync;
   end
 
   // -----------------------------------------------------------------------
