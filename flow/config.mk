@@ -93,6 +93,14 @@ export SCAN_CHAINS                    =  core_clk 15 fab_clk 1
 #  Clock tree
 # -------------------------------------------------------------------------
 
+# LVT buffers only, so that every leaf sees the same cell delays at both
+# corners. The skew bound keeps the tree builder from spending skew on
+# timing, since the port registers must stay within 30 ps of the mean.
+CLOCK_BUFFERS                         =  BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_ARGS                       =  -buf_list {$(CLOCK_BUFFERS)} \
+                                         -root_buf BUFx12_ASAP7_75t_L \
+                                         -max_skew 30
+
 # Timing is repaired once the macros hang on the register tree
 export SKIP_CTS_REPAIR_TIMING         =  1
 export PRE_CTS_TCL                    =  $(FLOW_HOOKS)/cts_pre.tcl
@@ -107,3 +115,20 @@ export HOLD_SLACK_MARGIN              =  10
 export MIN_ROUTING_LAYER              =  M2
 export MIN_CLK_ROUTING_LAYER          =  M4
 export MAX_ROUTING_LAYER              =  M7
+export FASTROUTE_TCL                  =  $(FLOW_HOOKS)/global_route.tcl
+
+# -------------------------------------------------------------------------
+#  Finishing
+# -------------------------------------------------------------------------
+
+# The last setup and hold repair runs on the routed and extracted block,
+# ahead of the final report, which then writes the final database
+export PRE_FINAL_REPORT_TCL           =  $(FLOW_HOOKS)/eco.tcl
+
+# The final stage clears the settings of earlier stages, so the ECO takes
+# the hold margin and the fill cells under names of its own
+export ECO_HOLD_MARGIN                =  $(HOLD_SLACK_MARGIN)
+export ECO_FILL_CELLS                 =  $(FILL_CELLS)
+
+# The memories have no layout and stand in the GDS as named empty cells
+export GDS_ALLOW_EMPTY                =  fakeram.*

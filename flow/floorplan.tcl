@@ -48,13 +48,13 @@ odb::dbBlockage_create $block $row_limit_x $row_limit_y [$die xMax] [$die yMax]
 
 # Routing obstructions on every metal, from the notch edges. On M4, which
 # carries the profile pins that end on the inner edge, the obstruction
-# stands one pitch off, because a pin's end next to it breaks the
-# end-of-line spacing.
+# stands two pitches off. The router takes it for wide metal, which wants
+# 72 nm to a pin's end, and one pitch left 109 spacing markers.
 foreach layer [$tech getLayers] {
   if {[$layer getType] != "ROUTING"} {
     continue
   }
-  set clearance [expr {[$layer getName] == "M4" ? [$layer getPitch] : 0}]
+  set clearance [expr {[$layer getName] == "M4" ? 2 * [$layer getPitch] : 0}]
   odb::dbObstruction_create $block $layer \
     [expr {$notch_x + $clearance}] $notch_y [$die xMax] [$die yMax]
 }

@@ -346,3 +346,21 @@ puts [format "%-12s %6s %8d %10.1f" "no fence" - $free_cells $free_area]
 if {[llength $crowded] > 0} {
   utl::error FLW 806 "Fences above the placement density $density: $crowded"
 }
+
+# -------------------------------------------------------------------------
+#  Report band entry
+# -------------------------------------------------------------------------
+
+# The sums of lanes 2 and 3 enter the report band at its upper-right
+# corner, and those of lane 2 cross lane 3's fence there on M3. With lane
+# 3's cells at full density over that corner the global route left one
+# gcell edge over, so the placer keeps them out of a small soft blockage.
+set entry_left   [expr {$report_right - 12.0}]
+set entry_bottom [expr {$core_bottom + $report_band}]
+set entry_right  [expr {$report_right + 6.0}]
+set entry_top    [expr {$triangle_bottom + 8.0}]
+set entry [odb::dbBlockage_create $block [to_dbu $entry_left] [to_dbu $entry_bottom] \
+  [to_dbu $entry_right] [to_dbu $entry_top]]
+$entry setSoft
+puts [format "Soft blockage at the report band entry: (%.2f, %.2f) to (%.2f, %.2f)" \
+  $entry_left $entry_bottom $entry_right $entry_top]

@@ -322,7 +322,7 @@ def row_height(design):
     return min(b - a for a, b in zip(heights, heights[1:])) if len(heights) > 1 else 0.27
 
 
-def check_utilization(design, masters, report, target, tolerance):
+def check_utilization(design, masters, report, target, tolerance, routed):
     die = design.die
     core = (min(row[1] for row in design.rows), min(row[2] for row in design.rows),
             max(row[3] for row in design.rows), max(row[2] for row in design.rows) + row_height(design))
@@ -340,12 +340,17 @@ def check_utilization(design, masters, report, target, tolerance):
         else:
             cell_area += master.width * master.height
     utilization = (cell_area + macro_area) / l_area
+    # The target holds for the placed design; clock tree and repairs add to it
+    if routed:
+        report.note("utilization %.1f%% of the L's %.0f um2 (cells %.0f, macros %.0f) after routing"
+                    % (100 * utilization, l_area, cell_area, macro_area))
+        return
     report.result("utilization", abs(utilization - target) <= tolerance,
                   "%.1f%% of the L's %.0f um2 (cells %.0f, macros %.0f); target %.0f%% +- %.0f points"
                   % (100 * utilization, l_area, cell_area, macro_area, 100 * target, 100 * tolerance))
 
 
-def check_notch(design, masters, report):
+def check_notch(design, masters, report, routed):
     die = design.die
     notch = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2, die[2], die[3])
     cells = [name for name, entry in design.components.items()
@@ -364,15 +369,16 @@ def check_notch(design, masters, report):
     report.result("notch grid", not grid, "%d supply wire segments in the notch" % len(grid))
 
     # Placement blockage and an obstruction on every metal, each covering
-    # the notch up to one track from its inner edges
+    # the notch to within 0.1 um of its inner edges
     slack = 0.1
     covered = {block[0] for block in design.blockages
                if block[1] <= notch[0] + slack and block[2] <= notch[1] + slack
                and block[3] >= notch[2] and block[4] >= notch[3]}
-    missing = [layer for layer in ["PLACEMENT"] + ["M%d" % number for number in range(1, 10)]
-               if layer not in covered]
+    # The final DEF is written without routing obstructions
+    layers = ["PLACEMENT"] + ([] if routed else ["M%d" % number for number in range(1, 10)])
+    missing = [layer for layer in layers if layer not in covered]
     report.result("notch blockages", not missing, "missing on %s" % missing if missing else
-                  "placement and M1 to M9")
+                  "placement" if routed else "placement and M1 to M9")
 
 
 def check_pins(design, report):
@@ -677,6 +683,8 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--tolerance", type=float, default=0.03)
+    parser.add_argument("--routed", action="store_true",
+                        help="final DEF: no utilization target, fences or routing obstructions")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -695,11 +703,14 @@ def main():
     if design.die is None or not design.rows or not design.components:
         report.result("design read", False, "no die, rows or components in %s" % args.def_file)
     else:
-        check_utilization(design, masters, report, args.utilization, args.tolerance)
-        check_notch(design, masters, report)
+        check_utilization(design, masters, report, args.utilization, args.tolerance, args.routed)
+        check_notch(design, masters, report, args.routed)
         check_pins(design, report)
         check_macros(design, masters, report, channel_range)
-        check_regions(design, masters, report, float(config.get("PLACE_DENSITY", "0")))
+        if args.routed:
+            report.note("fences are taken off before the clock tree, so region density is not checked")
+        else:
+            check_regions(design, masters, report, float(config.get("PLACE_DENSITY", "0")))
         check_layers(design, config, report)
         check_scan(design, masters, report, args.chains, chain_plan)
 

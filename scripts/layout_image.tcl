@@ -1,10 +1,11 @@
 # =========================================================================
-#  layout_image.tcl                   picture of the placed block
+#  layout_image.tcl                   picture of the placed or routed block
 # =========================================================================
 
 # Run as: QT_QPA_PLATFORM=offscreen openroad -exit layout_image.tcl, with
-# DEF_FILE, LEF_FILES and IMAGE_FILE set. The picture is drawn once the
-# window is up, so the drawing sits in a procedure that gui::show runs.
+# DEF_FILE, LEF_FILES and IMAGE_FILE set, and IMAGE_WIRES=1 for the routed
+# block. The picture is drawn once the window is up, so the drawing sits
+# in a procedure that gui::show runs.
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -23,6 +24,8 @@ proc unit_prefix {pattern} {
 }
 
 proc draw_layout {} {
+  set wires [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)}]
+
   # Cells, macros and pins, with the top grid layer only
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
@@ -35,6 +38,24 @@ proc draw_layout {} {
   gui::set_display_controls "Misc/Regions" visible false
   foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
     gui::set_display_controls "Layers/$layer" visible false
+  }
+
+  # Routed block: signal and clock wires on M2 to M7 in the layer colours,
+  # with neither the grid nor the unit colours over them
+  if {$wires} {
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Layers/M9" visible false
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::fit
+    save_image -width 640 $::env(IMAGE_FILE)
+    return
   }
 
   # One colour for each unit, none shared by neighbours
