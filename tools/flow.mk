@@ -37,8 +37,9 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
 
-.PHONY: flow-inputs flow-floorplan flow-place flow-cts flow-def flow-check flow-timing \
-        flow-image flow-times flow-clean
+.PHONY: flow-inputs flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-def \
+        flow-check flow-check-final flow-timing flow-stage flow-clock-tree flow-clocks flow-image flow-image-routed \
+        flow-record flow-times flow-clean
 
 # -------------------------------------------------------------------------
 #  Inputs by content
@@ -66,8 +67,10 @@ flow-inputs:
 	    pdn.tcl)                              stage=2_4_floorplan_pdn.odb ;; \
 	    regions.tcl|scan_stitch.tcl)          stage=3_1_place_gp_skip_io.odb ;; \
 	    region_members.tcl)                   stage=3_5_place_dp.odb ;; \
+	    global_route.tcl)                     stage=2_1_floorplan.odb ;; \
 	    cts_pre.tcl|cts_post.tcl)             stage=4_1_cts.odb ;; \
-	    write_def.tcl|report_place.tcl)       continue ;; \
+	    eco.tcl)                              stage=6_1_fill.odb ;; \
+	    write_def.tcl|report_*.tcl)           continue ;; \
 	    *)                                    stage=1_synth.odb ;; \
 	  esac; \
 	  copy_input $$hook $(FLOW_MIRROR)/$$(basename $$hook) $$stage; \
@@ -86,6 +89,28 @@ flow-place: flow-inputs
 flow-cts: flow-inputs
 	$(FLOW_ORFS) cts
 
+flow-grt: flow-inputs
+	$(FLOW_ORFS) grt
+
+# Overflowing gcell edges that the global route left, from the last
+# congestion report of the stage. The router writes no report without
+# overflow, so a report older than the stage's input is an earlier run's.
+grt_overflow = report=$(FLOW_REPORTS)/congestion_post_recover_power.rpt; \
+	grep -q 'Final congestion report' $(FLOW_LOGS)/5_1_grt.log || { echo "flow: no global route log"; exit 1; }; \
+	overflow=0; \
+	if [ $$report -nt $(FLOW_RESULTS)/4_cts.odb ]; then overflow=$$(grep -c 'violation type' $$report || true); fi
+
+# Detailed routing starts only from a global route without overflow
+flow-route: flow-grt
+	@$(grt_overflow); \
+	if [ "$$overflow" != 0 ]; then \
+	  echo "flow: global route leaves $$overflow gcell edges over, see $$report"; exit 1; fi
+	$(FLOW_ORFS) route
+
+# Routed block with the ECO, its DEF, netlist and GDS
+flow-final: flow-route
+	$(FLOW_ORFS) finish
+
 # -------------------------------------------------------------------------
 #  Placed design: DEF, checks, timing and picture
 # -------------------------------------------------------------------------
@@ -103,16 +128,77 @@ flow-check: flow-def
 	  --chains $(FLOW_RESULTS)/scan_chains.tsv \
 	  --report $(FLOW_REPORTS)/floorplan_check.txt
 
+flow-check-final: flow-final
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def \
+	  --lef $(FLOW_LEFS) --config flow/config.mk \
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv \
+	  --report $(FLOW_REPORTS)/floorplan_check_final.txt --routed
+
 flow-timing: flow-place
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_timing \
 	  > /dev/null || { tail -20 $(FLOW_LOGS)/3_place_timing.log; exit 1; }
 	cat $(FLOW_REPORTS)/place_timing.txt
+
+# -------------------------------------------------------------------------
+#  Stage reports and the run table
+# -------------------------------------------------------------------------
+
+# Timing, area and utilization of a stage that exists: STAGE=4_cts,
+# 5_1_grt or 6_final
+STAGE ?= 6_final
+
+flow-stage:
+	rm -f $(FLOW_REPORTS)/stage_$(STAGE)_line.txt
+	REPORT_STAGE=$(STAGE) $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=stage_$(STAGE) > /dev/null
+	@test -s $(FLOW_REPORTS)/stage_$(STAGE)_line.txt || { tail -20 $(FLOW_LOGS)/stage_$(STAGE).log; exit 1; }
+	cat $(FLOW_REPORTS)/stage_$(STAGE).txt
+
+# Clock tree latency, skew and port registers; fails on a port register
+# more than CLOCK_PORT_LIMIT from the mean or a clock pin over the slew
+clock_report = rm -f $(FLOW_REPORTS)/clock_$(1).txt; \
+	CLOCK_STAGE=$(1) CLOCK_REPORT=$(FLOW_REPORTS)/clock_$(1).txt \
+	  CLOCK_PORT_LIMIT=$(CLOCK_PORT_LIMIT) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(1) \
+	  > /dev/null; \
+	test -s $(FLOW_REPORTS)/clock_$(1).txt || { tail -20 $(FLOW_LOGS)/clock_$(1).log; exit 1; }; \
+	cat $(FLOW_REPORTS)/clock_$(1).txt; \
+	grep -q '^PASS' $(FLOW_REPORTS)/clock_$(1).txt
+
+CLOCK_PORT_LIMIT ?= 30
+CLOCK_SLEW_LIMIT ?= 60
+
+flow-clock-tree: flow-cts
+	@$(call clock_report,4_cts)
+
+flow-clocks: flow-final
+	@$(call clock_report,6_final)
+
+# One line of build/flow/runs.txt for the stage: netlist, setup at SS,
+# hold at FF, global route overflow, router violations, area, utilization
+RUN_NOTE ?= -
+
+flow-record:
+	@line=$$(cat $(FLOW_REPORTS)/stage_$(STAGE)_line.txt) || exit 1; \
+	$(grt_overflow); \
+	violations=$$(grep -s -h -o 'Number of violations = [0-9]*' $(FLOW_LOGS)/5_2_route.log | tail -1 | awk '{ print $$NF }'); \
+	case $(STAGE) in [1-4]_*) overflow=; violations=;; esac; \
+	printf '%s %s netlist %s stage %s %s overflow %s drc %s note %s\n' \
+	  "$$(date -u +%Y-%m-%dT%H:%M)" "$(FLOW_VARIANT)" "$$(sha256sum < $(FLOW_RESULTS)/1_2_yosys.v | cut -d' ' -f1)" \
+	  $(STAGE) "$$line" "$${overflow:--}" "$${violations:--}" "$(RUN_NOTE)" >> $(FLOW_WORK)/runs.txt; \
+	tail -1 $(FLOW_WORK)/runs.txt
 
 # The place-and-route tool draws no pictures, so the open tool reads the DEF
 flow-image: flow-def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/3_place.def LEF_FILES="$(FLOW_LEFS)" \
 	  IMAGE_FILE=doc/layout_placed.png $(FLOW_GUI_TOOL) -exit scripts/layout_image.tcl \
 	  > $(FLOW_LOGS)/3_place_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_image.log; exit 1; }
+
+# Routed block, from the final DEF
+flow-image-routed: flow-final
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/6_final.def LEF_FILES="$(FLOW_LEFS)" \
+	  IMAGE_FILE=doc/layout_routed.png IMAGE_WIRES=1 $(FLOW_GUI_TOOL) -exit scripts/layout_image.tcl \
+	  > $(FLOW_LOGS)/6_final_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final_image.log; exit 1; }
 
 # Run time of every stage from its log
 flow-times:
