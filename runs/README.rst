@@ -1,0 +1,30 @@
+.. =========================================================================
+..  README.rst                          run table of the tracker block
+.. =========================================================================
+
+Run table
+=========
+
+Each row is one run of the flow that decided something, with its netlist
+(the first 12 hex digits of its sha256) and the stage it reached. Setup is
+at SS with 5% OCV in the flow's constraints, hold at FF; times in ps, TNS
+in ns, area of the standard cells in um2. Placement rows have ideal
+clocks. A dash is a figure the run did not give.
+
+==========  ============  ==========  =======  =======  ======  ========  =====  ========
+Date        Netlist       Stage       WNS      TNS      Hold    Overflow  DRC    Area
+==========  ============  ==========  =======  =======  ======  ========  =====  ========
+2026-12-23  85fa2d89830a  3_place     -307.2   -29.25   --      --        --     --
+2026-12-23  (derate .15)  3_place     -295.2   -32.48   --      --        --     11,834
+2026-12-23  (wires 1.5)   3_place     -354.0   -29.60   --      --        --     12,178
+2026-12-23  b4330d1003f1  4_cts       -93.3    -3.84    +5.0    --        --     14,594
+2026-12-24  b4330d1003f1  5_1_grt     +6.4     0        +10.0   0         --     14,702
+2026-12-24  b4330d1003f1  6_final     +16.7    0        +7.2    0         0      14,702
+2026-12-24  194ec3a880fa  6_final     -13.2    -0.98    +12.3   1         0      16,361
+2026-12-24  194ec3a880fa  6_final     +24.7    0        +10.1   0         0      16,060
+==========  ============  ==========  =======  =======  ======  ========  =====  ========
+
+The records beside this file give cause and fix of the runs that changed
+the design: the tap count from trial synthesis, and the synthesis margin
+and RTL pipelining judged at placement. The routed runs are described in
+the record of the first routed block.
