@@ -355,8 +355,10 @@ if {[llength $crowded] > 0} {
 # corner, and those of lane 2 cross lane 3's fence there on M3. With lane
 # 3's cells at full density over that corner the global route left one
 # gcell edge over, so the placer keeps them out of a small soft blockage.
+# It reaches 4 um into the band, where the next netlist left one M3 edge
+# over at the band's top (58.7, 35.3).
 set entry_left   [expr {$report_right - 12.0}]
-set entry_bottom [expr {$core_bottom + $report_band}]
+set entry_bottom [expr {$core_bottom + $report_band - 4.0}]
 set entry_right  [expr {$report_right + 6.0}]
 set entry_top    [expr {$triangle_bottom + 8.0}]
 set entry [odb::dbBlockage_create $block [to_dbu $entry_left] [to_dbu $entry_bottom] \
