@@ -22,6 +22,8 @@ Date        Netlist       Stage       WNS      TNS      Hold    Overflow  DRC   
 2026-12-24  b4330d1003f1  6_final     +16.7    0        +7.2    0         0      14,702
 2026-12-24  194ec3a880fa  6_final     -13.2    -0.98    +12.3   1         0      16,361
 2026-12-24  194ec3a880fa  6_final     +24.7    0        +10.1   0         0      16,060
+2026-12-24  f4e480710247  3_place     -189.5   -1.58    --      --        --     --
+2026-12-24  f4e480710247  5_1_grt     --       --       --      0         --     --
 ==========  ============  ==========  =======  =======  ======  ========  =====  ========
 
 The records beside this file give cause and fix of the runs that changed
