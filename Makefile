@@ -25,11 +25,11 @@ include tools/scan_shift.mk
 
 # Testbench, design description and lock, with mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed design
 early: flow-def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j 8 --out $(SIGNOFF_OUT)/early
 
 # The checks run on every landing
 ci:
