@@ -11,10 +11,11 @@ TRS Path Tracker Integration
 
 The block is an L. Its bounding box is 240 x 240 um, and its upper-right
 quarter, from (120, 120) to (240, 240) um, is the notch for the IFFT
-engine. The notch holds no cell, row, pin, signal wire or supply strap of
+engine. The core of the L is 42,137 um2, of which cells take 14,718 um2
+after placement and the 16 macros 8,427 um2, so utilization over the L is
+54.9%. The notch holds no cell, row, pin, signal wire or supply strap of
 the block, and every metal layer from M1 to M9 carries a routing
-obstruction over it in the block's abstract. The core area of the L is
-42,168 um2.
+obstruction over it in the block's abstract.
 
 The pins lie on the edges that face their partners.
 
@@ -42,8 +43,23 @@ The flow writes the exact pin order with the block's abstract.
 ``core_clk`` and ``fab_clk`` are asynchronous and have their own trees
 inside the block. The port budgets count from the mean clock arrival at
 the block's port registers, so the block's insertion delay must be
-allowed for when the tree above it is balanced. The insertion delay of
-each tree is given in the run record of the routed block.
+allowed for when the tree above it is balanced. The table gives the
+insertion delay at the registers of the routed block of netlist
+``f4e480710247``, extracted, from the project's clock report.
+
+==========  ======  =========  ========  ========  ========  ===========
+Clock       Corner  Registers  Min (ps)  Mean      Max       Skew (ps)
+==========  ======  =========  ========  ========  ========  ===========
+core_clk    SS      21,353     370.4     384.5     399.4     29.0
+core_clk    FF      21,353     208.1     219.4     230.5     22.5
+fab_clk     SS      250        220.4     224.6     227.2     6.8
+fab_clk     FF      250        117.5     120.8     123.5     6.1
+==========  ======  =========  ========  ========  ========  ===========
+
+The port registers lie within 10.1 ps of the mean, and no register clock
+pin has a slew over 49.3 ps. The SRAM clock pins arrive 33 to 50 ps
+before the mean at SS, but two tap macros of lane 3, which arrive 6 to
+11 ps after it.
 
 ``core_rst_n`` may be asserted at any time; the block synchronizes it.
 ``fab_rst_n`` must be released on a ``fab_clk`` edge with the AHB
