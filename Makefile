@@ -25,7 +25,7 @@ include tools/scan_shift.mk
 
 # Testbench, design description and lock, with mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed design
 early: flow-def
