@@ -24,9 +24,12 @@ Date        Netlist       Stage       WNS      TNS      Hold    Overflow  DRC   
 2026-12-24  194ec3a880fa  6_final     +24.7    0        +10.1   0         0      16,060
 2026-12-24  f4e480710247  3_place     -189.5   -1.58    --      --        --     --
 2026-12-24  f4e480710247  5_1_grt     --       --       --      0         --     --
+2026-12-24  f4e480710247  6_final     +55.7    0        +10.1   0         0      16,048
 ==========  ============  ==========  =======  =======  ======  ========  =====  ========
 
 The records beside this file give cause and fix of the runs that changed
-the design: the tap count from trial synthesis, and the synthesis margin
-and RTL pipelining judged at placement. The routed runs are described in
+the design: the tap count from trial synthesis, the synthesis margin
+and RTL pipelining judged at placement, and the sign-off run of the last
+row's block, whose own timing (+63.1 ps setup, +10.0 ps hold) differs
+from the flow's by its extraction. The routed runs are described in
 the record of the first routed block.
