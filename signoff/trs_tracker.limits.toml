@@ -90,3 +90,11 @@ max    = 2
 [[goal]]
 figure = "bench_update_cycles"      # tap state read, update and write-back
 max    = 10
+
+# ----------------------------------------------------------------------
+#  Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"             # 240 x 240 um bounding box of the L
+max    = 57600
