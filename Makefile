@@ -7,7 +7,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/trs_tracker.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all kit ci bench early signoff signoff-record xcheck clean
+.PHONY: all kit ci bench early signoff signoff-record signoff-release xcheck clean
 
 all: synth flow-place
 
@@ -16,6 +16,7 @@ kit:
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/views.mk
 include tools/sim.mk
 include tools/scan_shift.mk
 
@@ -35,12 +36,16 @@ early: flow-def
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from a clean checkout
-signoff: synth check-withdrawn flow-final xcheck
+# Whole sign-off from a clean checkout, with the views that it compares
+signoff: synth check-withdrawn flow-final xcheck views check-views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
-signoff-record: synth flow-final
+signoff-record: synth check-withdrawn flow-final xcheck views check-views
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full
+
+# The release bars: nothing may be open
+signoff-release: synth check-withdrawn flow-final xcheck views check-views
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
 clean:
 	rm -rf build/*

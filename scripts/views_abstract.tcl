@@ -1,0 +1,171 @@
+# =========================================================================
+#  views_abstract.tcl                 LEF abstract of the L-shaped block
+# =========================================================================
+
+read_db $::env(VIEWS_DB)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+proc microns {value} {
+  global dbu
+  set text [format %.4f [expr {double($value) / $dbu}]]
+  return [string trimright [string trimright $text 0] .]
+}
+
+proc rect_line {box} {
+  return "RECT [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] ;"
+}
+
+# -------------------------------------------------------------------------
+#  Outline
+# -------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] views_outline.tcl]
+lassign [block_outline] die_x0 die_y0 die_x1 die_y1 notch_x0 notch_y0 notch_x1 notch_y1
+
+set outline [odb::subtractSet [odb::newSetFromRect $die_x0 $die_y0 $die_x1 $die_y1] \
+  [odb::newSetFromRect $notch_x0 $notch_y0 $notch_x1 $notch_y1]]
+
+set corners [list $die_x0 $die_y0  $die_x1 $die_y0  $die_x1 $notch_y0 \
+  $notch_x0 $notch_y0  $notch_x0 $die_y1  $die_x0 $die_y1]
+
+puts [format "Outline %s x %s um, notch from (%s, %s) to (%s, %s) um" \
+  [microns [$die dx]] [microns [$die dy]] [microns $notch_x0] [microns $notch_y0] \
+  [microns $notch_x1] [microns $notch_y1]]
+
+# -------------------------------------------------------------------------
+#  Pins
+# -------------------------------------------------------------------------
+
+set pin_text {}
+set signal_boxes [dict create]
+set supply_boxes {}
+set terms [lsort -dictionary [lmap term [$block getBTerms] { $term getName }]]
+
+foreach name $terms {
+  set term [$block findBTerm $name]
+  set use  [$term getSigType]
+  append pin_text "  PIN $name\n"
+  append pin_text "    DIRECTION [$term getIoType] ;\n"
+  append pin_text "    USE $use ;\n"
+  foreach pin [$term getBPins] {
+    append pin_text "    PORT\n"
+    set layer_now ""
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ne $layer_now} {
+        append pin_text "      LAYER $layer ;\n"
+        set layer_now $layer
+      }
+      append pin_text "        [rect_line $box]\n"
+      if {$use in {POWER GROUND}} {
+        lappend supply_boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        dict lappend signal_boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    append pin_text "    END\n"
+  }
+  append pin_text "  END $name\n"
+}
+
+# -------------------------------------------------------------------------
+#  Obstructions
+# -------------------------------------------------------------------------
+
+# Signal layers are blocked over the whole L. Each signal pin is cut out
+# of its own layer with one track pitch all round, so that the wire of the
+# level above can reach it along its track.
+set top_signal_level [$block getMaxRoutingLayer]
+set obstruction_text {}
+
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_signal_level} {
+    continue
+  }
+  set name   [$layer getName]
+  set region $outline
+  set pitch  [$layer getPitch]
+  if {[dict exists $signal_boxes $name]} {
+    foreach box [dict get $signal_boxes $name] {
+      lassign $box x0 y0 x1 y1
+      set region [odb::subtractSet $region [odb::newSetFromRect \
+        [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] [expr {$x1 + $pitch}] [expr {$y1 + $pitch}]]]
+    }
+  }
+  append obstruction_text "    LAYER $name ;\n"
+  foreach box [odb::getRectangles $region] {
+    append obstruction_text "      [rect_line $box]\n"
+  }
+}
+
+# Above the signal layers only the supply straps are blocked. Straps that
+# are supply pins already stand in the PIN sections.
+set straps [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] <= $top_signal_level} {
+        continue
+      }
+      set shape [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$shape in $supply_boxes} {
+        continue
+      }
+      dict lappend straps [$layer getName] $box
+    }
+  }
+}
+foreach layer [$tech getLayers] {
+  set name [$layer getName]
+  if {![dict exists $straps $name]} {
+    continue
+  }
+  append obstruction_text "    LAYER $name ;\n"
+  foreach box [dict get $straps $name] {
+    append obstruction_text "      [rect_line $box]\n"
+  }
+}
+
+# -------------------------------------------------------------------------
+#  LEF
+# -------------------------------------------------------------------------
+
+set design [$block getName]
+set lef [open $::env(VIEWS_LEF) w]
+puts $lef "# Generated by 'make views' from the routed database. Do not edit."
+puts $lef "VERSION 5.8 ;"
+puts $lef "BUSBITCHARS \"\[\]\" ;"
+puts $lef "DIVIDERCHAR \"/\" ;"
+puts $lef ""
+puts $lef "MACRO $design"
+puts $lef "  CLASS BLOCK ;"
+puts $lef "  FOREIGN $design 0 0 ;"
+puts $lef "  ORIGIN 0 0 ;"
+puts $lef "  SIZE [microns [$die dx]] BY [microns [$die dy]] ;"
+puts -nonewline $lef $pin_text
+puts $lef "  OBS"
+puts -nonewline $lef $obstruction_text
+
+# The overlap shape goes last. A technology LEF without the OVERLAP layer
+# (the kit's has it commented out) makes the reader drop every shape of
+# the OBS section that follows it, and keep those before.
+puts $lef "    LAYER OVERLAP ;"
+puts $lef "      POLYGON [join [lmap value $corners { microns $value }]] ;"
+puts $lef "  END"
+puts $lef "END $design"
+puts $lef ""
+puts $lef "END LIBRARY"
+close $lef
+
+puts "Abstract: [llength $terms] pins, [llength $supply_boxes] supply pin shapes, [dict size $straps] strap layers"
