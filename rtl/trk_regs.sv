@@ -288,7 +288,9 @@ module trk_regs
   logic       configured;
   logic [3:0] tag_applied;
 
-  trk_sync u_commit_req_sync (
+  trk_sync #(
+    .STAGES (3)
+  ) u_commit_req_sync (
     .clk (core_clk),
     .rst (core_rst),
     .d   (commit_req),
@@ -391,7 +393,9 @@ module trk_regs
   logic        status_ack_core;
   logic        status_load;
 
-  trk_sync u_status_ack_sync (
+  trk_sync #(
+    .STAGES (3)
+  ) u_status_ack_sync (
     .clk (core_clk),
     .rst (core_rst),
     .d   (status_ack),
