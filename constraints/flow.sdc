@@ -133,9 +133,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
-# core_rst_n is asserted asynchronously into a synchronizer, or in test
-# mode into the reset tree, so it takes the same bound and no hold check.
-# The zero input delay only gives the bound a start.
+# core_rst_n reaches nothing but the first stage of its synchronizer, in
+# every mode, so it takes the same bound and no hold check. In test the
+# core reset comes from the reset register through the scan chains. The
+# zero input delay only gives the bound a start.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -6,80 +6,342 @@
 TRS Path Tracker Integration
 =================================
 
-1 Outline and pins
-==================
-
-The block is an L. Its bounding box is 240 x 240 um, and its upper-right
-quarter, from (120, 120) to (240, 240) um, is the notch for the IFFT
-engine. The core of the L is 42,137 um2, of which cells take 14,718 um2
-after placement and the 16 macros 8,427 um2, so utilization over the L is
-54.9%. The notch holds no cell, row, pin, signal wire or supply strap of
-the block, and every metal layer from M1 to M9 carries a routing
-obstruction over it in the block's abstract.
-
-The pins lie on the edges that face their partners.
-
-===========================================  ==============  =========
-Pins                                         Edge            Layer
-===========================================  ==============  =========
-``prof_*``                                   notch's inner   M4
-                                             vertical edge,
-                                             x = 120 um
-``rpt_*``                                    bottom, left    M5
-                                             half
-``core_clk``, ``core_rst_n``                 bottom, under   M5
-                                             the inner
-                                             corner
-``h*``, ``fab_clk``, ``fab_rst_n``,          left            M4
-``test_mode``, ``scan_en``, ``scan_*``
-VDD, VSS                                     M9 straps       M9
-===========================================  ==============  =========
-
-The flow writes the exact pin order with the block's abstract.
-
-2 Clocks and resets
-===================
-
-``core_clk`` and ``fab_clk`` are asynchronous and have their own trees
-inside the block. The port budgets count from the mean clock arrival at
-the block's port registers, so the block's insertion delay must be
-allowed for when the tree above it is balanced. The table gives the
-insertion delay at the registers of the routed block of netlist
-``f4e480710247``, extracted, from the project's clock report.
-
-==========  ======  =========  ========  ========  ========  ===========
-Clock       Corner  Registers  Min (ps)  Mean      Max       Skew (ps)
-==========  ======  =========  ========  ========  ========  ===========
-core_clk    SS      21,353     370.4     384.5     399.4     29.0
-core_clk    FF      21,353     208.1     219.4     230.5     22.5
-fab_clk     SS      250        220.4     224.6     227.2     6.8
-fab_clk     FF      250        117.5     120.8     123.5     6.1
-==========  ======  =========  ========  ========  ========  ===========
-
-The port registers lie within 10.1 ps of the mean, and no register clock
-pin has a slew over 49.3 ps. The SRAM clock pins arrive 33 to 50 ps
-before the mean at SS, but two tap macros of lane 3, which arrive 6 to
-11 ps after it.
-
-``core_rst_n`` may be asserted at any time; the block synchronizes it.
-``fab_rst_n`` must be released on a ``fab_clk`` edge with the AHB
-master's reset. Both clocks must run while either reset is asserted. The
-minimum reset lengths are in the specification, section 6.1.
-
-3 Power
+1 Block
 =======
 
-The supply pins are the M9 straps of VDD and VSS. The static drop within
-the block must stay within its share of the 2.5% limit, taken with 4 mW
-for each 256x64 macro and 2.5 mW for each 256x32 macro. The drop above
-the block adds to it.
+``trs_tracker`` is one flat hardened block on ASAP7. It takes IFFT delay
+profiles from the channel-estimation IFFT engine, which abuts it in the
+notch of its L-shaped outline, sends one report per context to the timing
+and frequency loops, and is configured over AHB-Lite. It has two
+asynchronous clocks, ``core_clk`` at 1.0 GHz and ``fab_clk`` at 400 MHz,
+16 SRAM macros of the current memory release, full scan in 16 chains,
+and supply pins on M9. The figures below come from the routed block of
+netlist ``f4e480710247`` and its whole sign-off run, unless a section
+names another source.
 
-4 Test
+2 Outline
+=========
+
+The outline is an L in a bounding box of 240 x 240 um. Its upper-right
+quarter, from (120, 120) to (240, 240) um, is the notch, where the IFFT
+engine is placed against the block's two inner edges. The vertices of
+the L are listed counter-clockwise from the origin, in um.
+
+======  ======  ======
+Vertex  x       y
+======  ======  ======
+1       0       0
+2       240     0
+3       240     120
+4       120     120
+5       120     240
+6       0       240
+======  ======  ======
+
+The L has 43,200 um2, and its core, 1.08 um inside every edge, has
+42,137 um2. The block places no cell, row, pin, signal wire or supply
+strap in the notch, and its rows stop 1.08 um short of the notch edges.
+
+3 Views
+=======
+
+``make views`` builds every hand-off view into ``build/views/`` from the
+routed database that ``make flow-final`` leaves, and from the parasitics
+of the routed block. It must be run again after every new routed block.
+The text views are also kept in ``views/``, each with a header line that
+names the command that wrote it. The table lists the views.
+
+===================  =========================================  =========
+View                 Content                                    In
+                                                                ``views/``
+===================  =========================================  =========
+GDS                  the routed block; the 16 macros are        no
+                     named empty cells, because the memory
+                     release gives no macro layout
+LEF abstract         ``SIZE`` of the bounding box, an           yes
+                     ``OVERLAP`` polygon of the L, pins on
+                     their layers and edges as placed, VDD and
+                     VSS on M9, obstructions over the L only
+Liberty              timing models at SS and FF in functional   yes
+                     mode, with the clock insertion delay
+                     inside every arc
+netlist              the final gate netlist                     no
+SPEF                 parasitics of the routed block at SS and   no
+                     FF
+SDC                  one stand-alone file for each mode         yes
+                     (``func``, ``shift``), port budgets given
+                     as figures
+pin order            every pin with its edge, layer, position   yes
+                     and order along the edge
+kit set-up script    ``scripts/setup_kit.sh`` (``make kit``),   no
+                     which copies the installed ASAP7 platform
+                     and removes the withdrawn 256x128 shape
+===================  =========================================  =========
+
+The abstract's obstructions cover the L on M1 to M7, which carry the
+block's signals, and on M8 and M9, which carry its supply straps. The
+notch has no obstruction on any layer (``NONE``), so the IFFT engine can
+abut and route up to the inner edges. The block's own database keeps
+routing obstructions over the notch to hold its wires out, and these are
+not part of the abstract.
+
+Timing through the SRAMs in the Liberty models rests on the macros'
+typical-only views with 10% derate each way and is an estimate. The
+models are written one corner a session from constraints without a
+driving cell, so no arc holds the delay of a port driver.
+
+4 Pins
 ======
 
-Scan has 16 chains: 15 on ``core_clk`` and one on ``fab_clk``, each with
-its own ``scan_in`` and ``scan_out`` pin. The flops of ASAP7 have only an
-inverted output, so a chain inverts its data once a flop; the chain
-record of the flow gives each chain's length and the polarity at its
-output. The core reset register is a scan flop. In ``test_mode`` the
-macros are held disabled.
+Every signal pin is a 0.24 um deep shape on the block edge, centred on a
+routing track. Pins on the left edge and on the notch edge are on M4,
+pins on the bottom edge on M5. Buses run in bit order, bit 0 nearest the
+origin of the edge's coordinate. The table gives each group with its
+span along the edge, in um; the pin order view gives every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 20 8 26
+
+   * - Pins, in order along the edge
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``prof_valid``, ``prof_ready``, ``prof_set[2:0]``,
+       ``prof_bin[7:0]``, ``prof_data[95:0]``
+     - notch, x = 120
+     - M4
+     - y 122.556 to 237.468
+   * - ``rpt_valid``, ``rpt_ready``, ``rpt_ctx``, ``rpt_doppler``,
+       ``rpt_delay_mean``, ``rpt_delay_spread``, ``rpt_first``,
+       ``rpt_taps``
+     - bottom, y = 0
+     - M5
+     - x 2.412 to 59.580
+   * - ``core_rst_n``, ``core_clk``
+     - bottom, y = 0
+     - M5
+     - x 117.996 and 121.980
+   * - ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+       ``haddr``, ``fab_clk``, ``fab_rst_n``, ``hwdata``, ``hrdata``,
+       ``hreadyout``, ``hresp``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - left, x = 0
+     - M4
+     - y 2.508 to 127.500
+   * - VDD, VSS
+     - M9 straps
+     - M9
+     - section 8
+
+The profile pins face the IFFT engine across the notch's inner vertical
+edge at a pitch of about 1.06 um. The notch's lower edge (y = 120) has no
+pin. The report pins lie under the report unit in the left half of the
+bottom edge, and ``core_clk`` and ``core_rst_n`` under the L's inner
+corner.
+
+5 Clocks
+========
+
+Each clock has its own tree inside the block, built from LVT buffers on
+M4 to M7. The table gives the mean clock arrival at the registers and
+the worst port register's distance from it, from the sign-off run, with
+the spread over all registers from the project's clock report on the
+flow's extraction of the same block.
+
+==========  ======  ========  ========  ========  =========  ===========
+Clock       Corner  Mean      Min       Max       Skew       Port reg.
+                    (ps)      (ps)      (ps)      (ps)       from mean
+==========  ======  ========  ========  ========  =========  ===========
+core_clk    SS      388.1     370.4     399.4     29.0       10.2
+core_clk    FF      222.5     208.1     230.5     22.5       7.0
+fab_clk     SS      222.5     220.4     227.2     6.8        3.9
+fab_clk     FF      120.1     117.5     123.5     6.1        3.6
+==========  ======  ========  ========  ========  =========  ===========
+
+The mean is sign-off's figure, and min, max and skew are the clock
+report's, over 21,353 ``core_clk`` and 250 ``fab_clk`` registers. The
+worst clock pin slew is 30.8 ps at TT in sign-off and 49.3 ps over all
+corners in the clock report. The SRAM clock pins arrive 33 to 50 ps
+before the mean at SS, but for two tap macros of lane 3, which arrive 6
+to 11 ps after it.
+
+6 Port budgets
+==============
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, not from the clock pin. The budgets hold when the registers
+on the far side of each interface are clocked at the block's mean
+arrival of section 5. The Liberty models carry the insertion delay in
+their arcs, so chip timing with them shows any difference. The port
+registers lie within 10.2 ps of the mean. The budget is the time
+outside the block, as a maximum; the minimum is 0 for every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Clock
+     - Func (ps)
+     - Shift (ps)
+   * - ``prof_valid``, ``prof_data``, ``prof_set``, ``prof_bin``,
+       ``prof_ready``
+     - core_clk
+     - 400
+     - 400
+   * - ``rpt_ready`` and the ``rpt_`` outputs
+     - core_clk
+     - 500
+     - 500
+   * - AHB-Lite inputs and outputs, ``fab_rst_n``
+     - fab_clk
+     - 1,100
+     - 1,100
+   * - ``test_mode``, ``scan_en``
+     - core_clk
+     - 400
+     - 4,000
+   * - ``scan_in``, ``scan_out``
+     - clock of the chain
+     - 40% of the period
+     - 4,000
+   * - ``core_rst_n``
+     - core_clk
+     - 1,000 to the first synchronizer stage, no hold check
+     - 1,000
+
+Chain 15 is on ``fab_clk`` and the other chains on ``core_clk``. The
+budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on
+every port. Paths between the two clocks are bounded to 1.0 ns inside
+the block and have no hold check.
+
+7 Resets and handshakes
+=======================
+
+Both clocks must run while either reset is asserted.
+
+- ``core_rst_n`` may be asserted at any time. It reaches only a
+  two-stage synchronizer, whose output goes through a reset register, so
+  the core reset starts and ends three ``core_clk`` edges after the pin.
+  There is no test bypass. Minimum length 16 ``core_clk`` cycles.
+- ``fab_rst_n`` is the AHB reset, asserted and released on a ``fab_clk``
+  edge together with the AHB master's reset, and timed like the AHB
+  inputs. Minimum length 4 ``fab_clk`` cycles.
+- At power-up and after test mode both resets must be applied, and the
+  fabric reset must be asserted for at least its minimum length while
+  the core reset is asserted.
+- A reset of one domain alone leaves the other running. After a core
+  reset every context stays disabled until software commits a
+  configuration.
+
+No port accepts a transfer while the logic behind it is in reset:
+``prof_ready`` and ``rpt_valid`` are low in the core reset, and in the
+fabric reset the slave drives ``hreadyout`` high and ``hresp`` OKAY. A
+transfer in the first cycle after a reset ends is taken normally.
+
+The profile and report interfaces are valid-ready streams on
+``core_clk``: a beat or a report moves on a rising edge where valid and
+ready are both high. The source must hold a beat until it is accepted,
+and may leave ``prof_valid`` low inside or between profiles without
+changing any report. ``prof_ready`` comes from a register. ``rpt_valid``
+and the report fields come from registers and hold while ``rpt_ready`` is
+low; a long stall of ``rpt_ready`` fills the report FIFO and then stops
+the admission of profiles. The AHB-Lite slave answers a word access to a
+mapped address with no wait state, and any other access with the
+two-cycle ERROR response. ``htrans[0]`` is not read.
+
+8 Power
+=======
+
+VDD and VSS are the block's M9 straps, 20 of each, 1.6 um wide and
+running north-south at a pitch of 12 um. VDD straps are centred at
+x = 7.68 + 12k um and VSS straps at x = 5.08 + 12k um (k = 0 to 19). The
+ten pairs over the left arm run from y = 1.071 to 238.689 um, the ten
+over the lower arm from y = 1.071 to 119.0 um. The grid under them is
+listed in the table.
+
+=====  ==============  ==========  ==========  ===========================
+Layer  Direction       Width (um)  Pitch (um)  Use
+=====  ==============  ==========  ==========  ===========================
+M1     east-west       0.018       0.54        rails on the rows
+M2     east-west       0.018       0.54        rails on the rows
+M5     north-south     0.120       10.8        straps; 2.16 over macros
+M6     east-west       0.288       5.4         straps
+M7     north-south     0.544       10.8        straps
+M8     east-west       1.600       12.0        straps
+M9     north-south     1.600       12.0        straps and supply pins
+=====  ==============  ==========  ==========  ===========================
+
+The macros' supply pins on M4 join M5 straps of their own, which reach
+the core grid on M6.
+
+The static drop was analysed at TT (0.7 V) at the power of the sign-off
+workload, 117.7 mW, with every M9 pin shape an ideal source. Each macro
+took the full-rate figure of the specification on top of its own
+workload power from its typical view: 6.82 mW for each 256x64 (4.0 mW
+added) and 5.32 mW for each 256x32 (2.5 mW added), 97.2 mW for the 16
+macros. The worst drop was 0.81% (5.68 mV) on VDD and 0.92% (6.42 mV) on
+VSS, both next to the notch's vertical edge (x = 118 um), beyond which
+no strap runs in the upper arm. The limit of 2.5% covers the whole
+path from the chip's bumps, so the chip's grid must bring the supply to
+the block's M9 pins within the remaining 1.58% (11 mV at 0.7 V).
+
+9 Test
+======
+
+Scan is full: all 21,603 flops are in 16 chains, each within one clock
+domain, each with its own ``scan_in`` and ``scan_out`` pin. The scan
+flops of ASAP7 (``SDFH``) have only an inverted output, so each flop of a
+chain holds the bit at ``scan_in`` inverted once more than the flop
+before it, and ``scan_out`` is inverted when the chain length is odd. The
+table gives the chains.
+
+========  ========  ======  =======================
+Chains    Clock     Flops   ``scan_out`` inverted
+========  ========  ======  =======================
+0 to 7    core_clk  1,424   no
+8 to 14   core_clk  1,423   yes
+15        fab_clk   250     no
+========  ========  ======  =======================
+
+The layout flow writes the order and polarity of every flop in
+``scan_chains.tsv`` beside the routed database. The rules for test are:
+
+- Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at
+  100 MHz. ``test_mode`` is static during a test.
+- ``scan_en`` drives the test enable of every clock gate, so shift clocks
+  every flop.
+- In ``test_mode`` every macro's ``ce_in`` is held low. The memories are
+  neither written nor tested by scan.
+- The core reset register is a scan flop, so the chains set the core
+  reset. ``core_rst_n`` has no path around its synchronizer.
+- No chain ends on the first stage of a synchronizer.
+- Capture is not timed as a mode of its own; sign-off covers the
+  functional and shift modes.
+- After test mode the state is arbitrary, and both resets must be applied
+  as at power-up (section 7).
+
+10 Known limits
+===============
+
+The hand-off has these limits:
+
+- The SRAMs have typical-only timing and power views, so every timing
+  figure through a macro, in sign-off and in the Liberty models, and the
+  macro power are estimates.
+- The GDS holds the macros as empty cells. DRC and LVS of the block took
+  each macro as its LEF pins.
+- The static drop was taken with every M9 pin shape as an ideal source,
+  not at the chip's bumps, which are not known at this level.
+- Sign-off ran the DRC deck on 116 of the die's 576 windows, the sample
+  that the command draws for a die of this size. 70,248 markers in 13
+  rules that stock blocks also break were not judged.
+- Hold at FF is +10.0 ps inside the block. Flat timing at the chip level
+  can read hold a few picoseconds worse.
+- The two synchronizers on ``core_clk`` are not shown to have enough
+  mean time between failures at SS; the specification, section 6.6, has
+  the estimate.
+- Netlist ``f4e480710247`` gives wrong reports when a source gap inside
+  a profile falls next to a peak. Views of the corrected netlist follow
+  with its routed block.

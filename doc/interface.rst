@@ -49,6 +49,9 @@ Port             Dir  Width  Meaning
 
 ``prof_data``, ``prof_set`` and ``prof_bin`` need be valid only while
 ``prof_valid`` is high. A source must hold a beat until it is accepted.
+It may leave ``prof_valid`` low for any number of cycles inside or
+between profiles: under the same configuration the reports and the
+counters are identical with and without such gaps.
 
 1.3 Report output
 -----------------

@@ -40,9 +40,8 @@ Parameter                 Value     Range       Effect
 The tap RAM word of slot ``i`` of set ``s`` is ``32 s + i``. Up to 32
 taps a context the tap state fits two 256x64 macros a lane. Above 32 the
 tap RAM is ``8 x TAPS_PER_CONTEXT`` words deep and takes four 256x64
-macros a lane. Trial synthesis gave 76,190 logic cells at 24 taps and
-82,314 at 32, against a planned 51,000, so the block uses 24, the value
-nearest the plan. The words of slots 24 to 31 of each set are unused.
+macros a lane. The block uses 24, the value of the range nearest the
+planned size (1.3). The words of slots 24 to 31 of each set are unused.
 
 1.2 Units
 ---------
@@ -65,8 +64,57 @@ Unit                   Count  Function
 ``trk_sram_256x32``    8      profile buffer macro wrapper
 ``trk_sram_256x64``    8      tap state macro wrapper
 ``trk_clock_gate``     --     integrated clock gate wrapper
-``trk_sync``           --     two-stage synchronizer wrapper
+``trk_sync``           --     synchronizer wrapper, two or three stages (6.6)
 =====================  =====  ==============================================
+
+1.3 Size
+--------
+
+The plan estimated 51,200 logic cells (cells other than buffers and tie
+cells) at 32 taps a context. No tap count of the accepted range comes
+near it: trial synthesis gave 76,190 logic cells at 24 taps and 82,314 at
+32. With the synthesis settings and the pipelining that placement asked
+for, the netlist of the current RTL (``f4e480710247``) has 78,287 logic
+cells, 21,603 flops and 16 macros at 24 taps, and that is the planned
+size of the block.
+
+The table compares each unit with the plan. The unit figures come from a
+synthesis of the same RTL with the same settings that keeps each unit's
+hierarchy. It gives 78,865 logic cells in all, 0.7% more than the flat
+netlist. Lane units are counted for one copy.
+
+===================  ======  ==========  ============  =======
+Unit                 Copies  Planned     Synthesized   Flops
+                             (32 taps)   (24 taps)
+===================  ======  ==========  ============  =======
+``trk_distributor``  1       1,200       1,519         576
+``trk_peak``         4       2,400       4,510         1,541
+``trk_assoc``        4       3,300       4,142         901
+``trk_filter``       4       5,200       7,750         1,824
+lane control         4       500         1,310         441
+``trk_report``       1       2,800       4,368         1,494
+``trk_regs``         1       1,600       2,121         702
+block                        51,200      78,865        21,603
+===================  ======  ==========  ============  =======
+
+The plan counted about 10,000 flops. The difference has three main
+causes:
+
+- Every flop of the library has only an inverted output, and synthesis
+  keeps the polarity of every register for the equivalence checks, so
+  nearly every flop takes an inverter: 15,994 inverters for 21,603 flops,
+  a fifth of the logic cells.
+- The candidate FIFO of each peak detector holds 32 entries of 19 bits,
+  608 flops with their read multiplexers, and the detector also keeps
+  the noise floor of its eight contexts (192 flops) and the stages of the
+  bin power. The detector is nearly twice its planned size.
+- The filter pipeline carries the old tap state of each slot, its stamp
+  and the 128-bit write word through its stages beside the report sums,
+  1,824 flops a lane. The filter is half again its planned size.
+
+The plan also left out the 2,241 clock gates, and lane control holds the
+profile configuration and the SRAM read registers, which it did not
+count.
 
 2 Number formats
 ================
@@ -101,6 +149,11 @@ A beat is transferred on a rising edge of ``core_clk`` where
 of one set, bins 0 to 255 in order. Antenna ``k`` of a beat lies in bits
 ``24k+23:24k`` of ``prof_data``, with I in the low 12 bits and Q in the
 high 12 bits.
+
+The source may leave ``prof_valid`` low for any number of cycles inside a
+profile or between profiles. Such a gap changes no result: under the
+same configuration, the same profiles with and without gaps give
+identical reports and counts.
 
 The distributor checks every beat against the profile in progress.
 
@@ -420,9 +473,11 @@ Reset              Behaviour
 ``core_rst_n``     Asserted asynchronously. A two-stage synchronizer on
                    ``core_clk`` and a reset register behind it give the core
                    reset, which therefore begins and ends three ``core_clk``
-                   edges after the pin. The reset register is a scan flop,
-                   so in test the core reset is set through the scan
-                   chains. Minimum length 16 ``core_clk`` cycles.
+                   edges after the pin. The pin reaches nothing but the
+                   first synchronizer stage, in every mode, and has no test
+                   bypass. The reset register is a scan flop, so in test
+                   the core reset is set through the scan chains. Minimum
+                   length 16 ``core_clk`` cycles.
 ``fab_rst_n``      The AHB reset, asserted and released on a ``fab_clk``
                    edge and timed like the AHB inputs. Minimum length 4
                    ``fab_clk`` cycles.
@@ -444,6 +499,32 @@ is taken normally.
 
 Every clock gate's enable includes its domain's reset, so the reset
 reaches every register group.
+
+The table lists what each reset clears.
+
+===================  ======================================================
+Reset                State cleared
+===================  ======================================================
+core reset           distributor, lanes, report unit and report FIFO;
+                     active configuration, fresh flags and noise floors;
+                     counters and monitors; core side of both exchanges
+                     (request, acknowledge and their synchronizers,
+                     ``STATUS`` sources)
+fabric reset         AHB data phase and error response; ``CTX_ENABLE``,
+                     ``THRESHOLD``, ``FILTER``; commit request, tag and
+                     ``OVERRUN``; fabric side of both exchanges and the
+                     status copy
+neither              held configuration bus, status snapshot, data
+                     registers behind a valid flag, profile buffers and
+                     tap RAM; each is written before it is read
+===================  ======================================================
+
+At power-up the state is arbitrary. Both resets must then be applied,
+each at its minimum length, and the fabric reset must be asserted for at
+least its minimum length while the core reset is asserted. Otherwise the
+core can take a commit request that the fabric's start state holds and
+apply an arbitrary configuration, or the fabric can copy a status
+snapshot of an arbitrary core.
 
 6.2 Configuration crossing
 --------------------------
@@ -497,9 +578,9 @@ the RTL hold the match and update bounds on every run.
 
 Scan is full. Every flop is in one of 16 chains, each within one clock
 domain, and no chain ends on the first stage of a synchronizer. In
-``test_mode`` every macro's ``ce_in`` is held low. ``scan_en`` drives the test enable of every clock
-gate. The scan chains are stitched in the layout flow, so ``scan_out`` is
-0 in the RTL.
+``test_mode`` every macro's ``ce_in`` is held low. ``scan_en`` drives the
+test enable of every clock gate. The scan chains are stitched in the
+layout flow, so ``scan_out`` is 0 in the RTL.
 
 ==========  =============================================================
 Mode        Setting
@@ -508,6 +589,58 @@ func        ``test_mode`` 0, ``scan_en`` 0, ``core_clk`` 1.0 GHz,
             ``fab_clk`` 400 MHz
 shift       ``test_mode`` 1, ``scan_en`` 1, both clocks 100 MHz
 ==========  =============================================================
+
+After test mode (``test_mode`` and ``scan_en`` high, then low) the block
+guarantees nothing without a reset. Every flop holds what the chains or
+a capture left in it, the reset register included, and no port or
+register is defined. Test mode writes no macro, since ``ce_in`` is held
+low. Both resets must then be applied as at power-up (6.1). After both
+the block behaves as from power-up, with every context disabled until
+software commits a configuration.
+
+6.6 Synchronizers
+-----------------
+
+Every synchronizer is a ``trk_sync`` on its receiving clock. Each takes
+its input from a register of the other domain, or from the pin for the
+core reset, through no logic but its own reset gate. The two handshake
+synchronizers into ``core_clk`` have three stages, those into ``fab_clk``
+two. The core reset synchronizer has two stages and feeds the reset
+register, so its first stage also has two ``core_clk`` periods to
+resolve. The table gives the depth of each and the time that a
+metastable first stage has to resolve, which is the setup slack from
+the first stage to the second at SS with 5% OCV on the database after
+the clock tree (netlist ``f4e480710247``), plus one period for each
+further stage. It gives the mean time between failures that follows.
+
+==========================  ========  ======  ========  ================
+Synchronizer                Clock     Flops   Resolve   MTBF at SS
+                                              (ps)      (estimate)
+==========================  ========  ======  ========  ================
+``core_rst_n``              core_clk  2 + 1   1,635     above 10^11 years
+``commit_req`` to core      core_clk  3       1,817     above 10^14 years
+``status_ack`` to core      core_clk  3       1,817     above 10^14 years
+``commit_ack`` to fabric    fab_clk   2       2,264     above 10^22 years
+``status_req`` to fabric    fab_clk   2       2,264     above 10^22 years
+==========================  ========  ======  ========  ================
+
+The estimate is ``MTBF = exp(t / tau) / (W * f_clock * f_data)``, with
+``t`` the time to resolve. ``W`` is the setup plus the hold of the
+synchronizer flop (``SDFHx1_ASAP7_75t_R``) in the library at 20 ps of
+data and clock slew, the larger of the rising and falling figures:
+27.1 ps at SS and 15.2 ps at TT. The library gives no resolution time
+constant, so ``tau`` is taken as a third of the flop's clock-to-output
+(82.1 ps at SS, 10 ps clock slew, 1.44 fF), that is 27.4 ps, which is
+pessimistic for a latch of four gates between clock and output.
+``f_data`` is one edge every 8 ns, above the rate of the status exchange
+that runs without pause. These figures are estimates from library
+timing, not from a characterized resolution constant.
+
+With two stages the synchronizers into ``core_clk`` would have about
+820 ps to resolve, which at this ``tau`` gives an MTBF of about a month,
+too short for a handset modem. The third stage adds one ``core_clk``
+period to each handshake and a factor of about e^36 to the MTBF. The
+synchronizers into ``fab_clk`` have 2.5 ns periods and keep two stages.
 
 7 Flow control
 ==============

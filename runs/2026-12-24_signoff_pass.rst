@@ -48,6 +48,17 @@ cell area                      15,846 um2
 router and DRC violations      0 and 0
 =============================  ==================
 
+Hold at FF ends at +10.0 ps (9.96 ps) because every hold repair of the
+flow aims at a slack of 10 ps, on top of the 10 ps hold uncertainty of
+the constraints. ``HOLD_SLACK_MARGIN`` is 10 in the layout settings, and
+the repair after the clock tree (2,985 buffers), the repair at global
+route (1,843 buffers) and the ECO on the extracted block, which takes
+the same figure as ``ECO_HOLD_MARGIN``, pad each failing end up to it.
+The ECO found 4.1 ps at FF and padded five ends with six buffers to
++10.1 ps, which the extraction of sign-off read as 9.96 ps. The margin
+is there because the two extractions differ by a few picoseconds, and it
+leaves room for hold read in flat timing of the chip.
+
 The project's own checks on the same block: the floorplan and scan check
 passed all items (54.9% over the L), the placed netlist was proved equal
 to the RTL, the scan shift passed through all 16 chains (21,603 flops),
