@@ -18,16 +18,27 @@ module trk_tb;
   logic core_clk    = 1'b0;
   logic fab_clk     = 1'b0;
 
+  trk_bench bench;
+
+  // Both clocks run at the shift period while the bench asks for it
+  function automatic real core_half();
+    return (bench != null && bench.shift_clocks ? bench.shift_period : core_period) / 2.0;
+  endfunction
+
+  function automatic real fab_half();
+    return (bench != null && bench.shift_clocks ? bench.shift_period : fab_period) / 2.0;
+  endfunction
+
   task automatic start_clocks();
     fork
       forever begin
-        #(core_period / 2.0);
+        #(core_half());
         core_clk = ~core_clk;
       end
       begin
         #(fab_phase);
         forever begin
-          #(fab_period / 2.0);
+          #(fab_half());
           fab_clk = ~fab_clk;
         end
       end
@@ -63,6 +74,9 @@ module trk_tb;
   logic        hreadyout;
   logic        hresp;
   logic [31:0] hrdata;
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic [15:0] scan_in    = '0;
   logic [15:0] scan_out;
 
   trs_tracker dut (
@@ -93,9 +107,9 @@ module trk_tb;
     .hreadyout        (hreadyout),
     .hresp            (hresp),
     .hrdata           (hrdata),
-    .test_mode        (1'b0),
-    .scan_en          (1'b0),
-    .scan_in          (16'd0),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
     .scan_out         (scan_out)
   );
 
@@ -103,7 +117,6 @@ module trk_tb;
   //  Bench
   // -----------------------------------------------------------------------
 
-  trk_bench    bench;
   string       test_name;
   int unsigned seed;
 
@@ -140,6 +153,9 @@ module trk_tb;
       prof_set   <= bench.prof_set;
       prof_bin   <= bench.prof_bin;
       rpt_ready  <= bench.rpt_ready;
+      test_mode  <= bench.test_mode;
+      scan_en    <= bench.scan_en;
+      scan_in    <= bench.scan_in;
       ->bench.core_fall;
     end
   end

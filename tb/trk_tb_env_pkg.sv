@@ -78,6 +78,14 @@ package trk_tb_env_pkg;
     int        id;
   } ahb_command_t;
 
+  // Profile kept for a second pass, with the idle cycles before each bin
+  class trk_stored_profile;
+    int         set;
+    lane_bins_t sample_i;
+    lane_bins_t sample_q;
+    bin_array_t idle;
+  endclass
+
   // -----------------------------------------------------------------------
   //  Bench
   // -----------------------------------------------------------------------
@@ -127,6 +135,17 @@ package trk_tb_env_pkg;
     logic [31:0] hwdata              = '0;
     logic        data_phase_selected = 1'b0;
     logic        other_slave_wait    = 1'b0;
+    logic        test_mode           = 1'b0;
+    logic        scan_en             = 1'b0;
+    logic [15:0] scan_in             = '0;
+
+    // Test mode window: both clocks at the shift period, random data on the
+    // functional inputs, and no output judged until both resets act
+    bit          shift_clocks   = 1'b0;
+    real         shift_period   = 10.0;
+    bit          source_junk    = 1'b0;
+    bit          bus_junk       = 1'b0;
+    bit          outputs_judged = 1'b1;
 
     // =======================================================================
     //  Bench state
@@ -153,6 +172,8 @@ package trk_tb_env_pkg;
     task finish_bench();
       $display("summary: %0d beats, %0d profiles, %0d abandoned, %0d reports checked, %0d candidates",
                beats_taken, profiles_done, profiles_abandoned, reports_taken, model.candidates_issued);
+      $display("summary: %0d report mismatches against the model, %0d against the gap-free pass",
+               report_mismatches, pass_mismatches);
       if (failures == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -344,6 +365,10 @@ package trk_tb_env_pkg;
     int unsigned last_report_cycle = 0;
     bit          record_lanes      = 1'b0;
     int          report_lanes [$];
+    int          report_mismatches = 0;
+    int          pass_mismatches   = 0;
+    bit          record_reports    = 1'b0;
+    report_t     recorded_reports [LANES][$];
 
     function int expected_count();
       int count;
@@ -369,13 +394,18 @@ package trk_tb_env_pkg;
       last_report_cycle = core_cycle;
       if (record_lanes)
         report_lanes.push_back(lane);
+      if (record_reports)
+        recorded_reports[lane].push_back(got);
       if (expected_reports[lane].size() == 0) begin
+        report_mismatches++;
         fail($sformatf("unexpected report: %s", report_text(got)));
         return;
       end
       want = expected_reports[lane].pop_front();
-      if (!reports_equal(got, want))
+      if (!reports_equal(got, want)) begin
+        report_mismatches++;
         fail($sformatf("report mismatch: got %s, expected %s", report_text(got), report_text(want)));
+      end
     endfunction
 
     // The model follows the core reset once the pin has been low for four
@@ -411,6 +441,11 @@ package trk_tb_env_pkg;
           fail("rpt_valid is not low in the core reset");
       end else begin
         core_reset_acting = 1'b0;
+      end
+
+      if (!outputs_judged) begin
+        rpt_hold_pending = 1'b0;
+        return;
       end
 
       // Known control outputs once the reset has acted
@@ -481,7 +516,12 @@ package trk_tb_env_pkg;
         source_current = source_queue.pop_front();
         source_active  = 1'b1;
       end
-      if (source_active && source_current.valid) begin
+      if (source_junk) begin
+        prof_valid = junk_rng.chance(50);
+        prof_set   = junk_rng.below(8);
+        prof_bin   = junk_rng.below(256);
+        prof_data  = {junk_rng.next(), junk_rng.next()};
+      end else if (source_active && source_current.valid) begin
         prof_valid = 1'b1;
         prof_set   = source_current.set;
         prof_bin   = source_current.bin;
@@ -499,6 +539,10 @@ package trk_tb_env_pkg;
         READY_RANDOM: rpt_ready = ready_rng.chance(ready_percent);
         default:      rpt_ready = 1'b0;
       endcase
+      if (source_junk)
+        rpt_ready = junk_rng.chance(50);
+
+      scan_in = scan_en ? 16'(junk_rng.next()) : 16'h0;
     endfunction
 
     // =======================================================================
@@ -645,7 +689,7 @@ package trk_tb_env_pkg;
           read_phase = 1'b1;
         end
       end
-      if (fab_reset_seen) begin
+      if (fab_reset_seen && outputs_judged) begin
         if (hreadyout !== want_ready || hresp !== want_resp)
           fail($sformatf("AHB response hreadyout %b hresp %b, expected %b %b (addr %03h)",
                          hreadyout, hresp, want_ready, want_resp, ahb_data_cmd.addr));
@@ -674,7 +718,7 @@ package trk_tb_env_pkg;
           end else begin
             if (ahb_data_real && !ahb_data_error && ahb_data_cmd.kind == AHB_READ) begin
               expected_read(ahb_data_cmd.addr, want, mask);
-              if (((hrdata ^ want) & mask) != 32'h0)
+              if (outputs_judged && ((hrdata ^ want) & mask) != 32'h0)
                 fail($sformatf("read of %03h gave %08h, expected %08h under mask %08h",
                                ahb_data_cmd.addr, hrdata, want, mask));
               if (ahb_data_cmd.addr == ADDR_COMMIT && hrdata[0] == 1'b0)
@@ -751,6 +795,13 @@ package trk_tb_env_pkg;
           AHB_BUSY: htrans = 2'b01;
           default:  htrans = junk_rng.chance(50) ? 2'b10 : 2'b11;
         endcase
+      end else if (bus_junk) begin
+        // Random transfers on the mapped words
+        hsel   = junk_rng.chance(50);
+        haddr  = 12'(4 * junk_rng.below(16));
+        hsize  = junk_rng.chance(80) ? 3'b010 : 3'(junk_rng.below(8));
+        hwrite = junk_rng.chance(50);
+        htrans = junk_rng.below(4);
       end else begin
         hsel   = 1'b0;
         haddr  = junk_rng.below(4096);
@@ -1528,14 +1579,291 @@ package trk_tb_env_pkg;
     //  Test: gap
     // =======================================================================
 
+    // Peaks of each lane and idle cycles before each bin of the next profile
+    int         gap_peak_bins [LANES][$];
+    bin_array_t gap_idle;
+    int         part_failures;
+    int         part_mismatches;
+
+    function void clear_gap_profile();
+      for (int lane = 0; lane < LANES; lane++)
+        gap_peak_bins[lane].delete();
+      for (int b = 0; b < BINS; b++)
+        gap_idle[b] = 0;
+    endfunction
+
+    function void add_gap(int bin, int cycles);
+      if (bin >= 0 && bin < BINS)
+        gap_idle[bin] = cycles;
+    endfunction
+
+    // A peak never stands next to another of its lane, which would merge
+    // the two into one candidate
+    function void add_gap_peak(int lane, int bin);
+      if (bin < 0 || bin >= BINS)
+        return;
+      foreach (gap_peak_bins[lane][n])
+        if (gap_peak_bins[lane][n] >= bin - 1 && gap_peak_bins[lane][n] <= bin + 1)
+          return;
+      gap_peak_bins[lane].push_back(bin);
+    endfunction
+
+    function void add_regular_peaks(int first_low, int first_high);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int b = rng.range(first_low, first_high); b < BINS; b += rng.range(9, 14))
+          add_gap_peak(lane, b);
+    endfunction
+
+    // Gap of 1 to 5 cycles before bin "gap_bin". The peaks of the four lanes
+    // lie on the bin after the gap, one bin later, and one and two bins
+    // before it, rotated from site to site. A peak may have a partner two or
+    // three bins away, and a second gap may follow within three bins.
+    function void add_gap_site(int gap_bin);
+      int rotation;
+      int peak;
+      rotation = rng.below(LANES);
+      add_gap(gap_bin, rng.range(1, 5));
+      if (rng.chance(30))
+        add_gap(gap_bin + rng.range(1, 3), rng.range(1, 5));
+      for (int lane = 0; lane < LANES; lane++) begin
+        peak = gap_bin + 1 - (lane + rotation) % LANES;
+        add_gap_peak(lane, peak);
+        if (rng.chance(40))
+          add_gap_peak(lane, peak + (rng.chance(50) ? 1 : -1) * rng.range(2, 3));
+      end
+    endfunction
+
+    // Gap sites at bin 1, about every 12 bins, and at bin 255
+    function void build_site_profile();
+      clear_gap_profile();
+      add_gap_site(1);
+      for (int b = rng.range(8, 14); b < BINS - 8; b += rng.range(11, 15))
+        add_gap_site(b);
+      add_gap_site(BINS - 1);
+      if (rng.chance(25))
+        add_gap(0, rng.range(1, 5));
+    endfunction
+
+    // Gaps after the first beats, a peak among the first four bins, and
+    // later peaks with no gap near them, so that a bin counted in a gap
+    // moves every later candidate. Gaps reach bin 8, so that some fall
+    // while the first candidates wait for the bins that set their close flag.
+    function void build_first_beat_profile();
+      clear_gap_profile();
+      add_gap(1, rng.range(1, 5));
+      for (int b = 2; b <= 8; b++)
+        if (rng.chance(50))
+          add_gap(b, rng.range(1, 5));
+      for (int lane = 0; lane < LANES; lane++)
+        add_gap_peak(lane, rng.range(0, 3));
+      add_regular_peaks(12, 20);
+    endfunction
+
+    // Five idle cycles before every bin of a window of 64 bins, or 1 to 5
+    // before every bin of the profile
+    function void build_long_gaps(bit whole);
+      int start;
+      clear_gap_profile();
+      start = rng.range(0, 40);
+      for (int b = 0; b < BINS; b++) begin
+        if (whole)
+          gap_idle[b] = rng.range(1, 5);
+        else if (b >= start && b < start + 64)
+          gap_idle[b] = 5;
+      end
+    endfunction
+
+    function trk_stored_profile peak_profile(int set);
+      trk_stored_profile profile;
+      profile      = new();
+      profile.set  = set;
+      profile.idle = gap_idle;
+      for (int lane = 0; lane < LANES; lane++)
+        peaks_profile(rng, gap_peak_bins[lane], 900, 0.5 * lane, profile.sample_i[lane],
+                      profile.sample_q[lane]);
+      return profile;
+    endfunction
+
+    function trk_stored_profile channel_profile(int set);
+      trk_stored_profile profile;
+      profile      = new();
+      profile.set  = set;
+      profile.idle = gap_idle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        channel[4 * set + lane].profile(rng, profile.sample_i[lane], profile.sample_q[lane]);
+        channel[4 * set + lane].advance();
+      end
+      return profile;
+    endfunction
+
+    function void queue_stored(trk_stored_profile profile, bit with_gaps);
+      if (with_gaps)
+        queue_gapped_profile(profile.set, profile.sample_i, profile.sample_q, profile.idle);
+      else
+        queue_profile(profile.set, profile.sample_i, profile.sample_q);
+    endfunction
+
+    // Every context fresh, then the configuration of the part
+    task fresh_contexts(model_config_t cfg);
+      model_config_t disabled;
+      disabled            = cfg;
+      disabled.ctx_enable = '0;
+      commit_config(disabled);
+      commit_config(cfg);
+    endtask
+
+    function void start_part();
+      part_failures   = failures;
+      part_mismatches = report_mismatches;
+    endfunction
+
+    function void end_part(string name);
+      $display("gap part %s: %0d failed checks, %0d report mismatches", name,
+               failures - part_failures, report_mismatches - part_mismatches);
+    endfunction
+
+    // Gaps before, on and after peaks, between close peaks and at both ends
+    // of the profile, on every lane
+    task gap_peaks(model_config_t cfg);
+      fresh_contexts(cfg);
+      ready_mode    = READY_RANDOM;
+      ready_percent = 70;
+      for (int n = 0; n < 5 * SETS; n++) begin
+        build_site_profile();
+        queue_stored(peak_profile(n % SETS), 1'b1);
+      end
+      wait_drain();
+    endtask
+
+    // Bin count of the lanes: gaps right after the first beat
+    task gap_first_beats(model_config_t cfg);
+      fresh_contexts(cfg);
+      for (int n = 0; n < 3 * SETS; n++) begin
+        build_first_beat_profile();
+        queue_stored(peak_profile(n % SETS), 1'b1);
+      end
+      wait_drain();
+    endtask
+
+    // Profile buffer writes: the filter samples the taps of multipath
+    // channels at bins that came in between long gaps
+    task gap_long(model_config_t cfg);
+      fresh_contexts(cfg);
+      randomize_channels();
+      for (int n = 0; n < 4 * SETS; n++) begin
+        build_long_gaps(n >= 3 * SETS);
+        queue_stored(channel_profile(n % SETS), 1'b1);
+      end
+      wait_drain();
+    endtask
+
+    // Pin and skid registers of the distributor: gapped first beats wait
+    // for admission behind the same set sent twice, and behind rpt_ready
+    // held low in bursts
+    task gap_stalled(model_config_t cfg);
+      fresh_contexts(cfg);
+      ready_mode    = READY_RANDOM;
+      ready_percent = 80;
+      for (int n = 0; n < 2 * SETS; n++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          build_first_beat_profile();
+          queue_idle(rng.below(4));
+          queue_stored(peak_profile(n % SETS), 1'b1);
+        end
+      end
+      wait_drain();
+
+      for (int n = 0; n < 3 * SETS; n++) begin
+        build_first_beat_profile();
+        queue_stored(peak_profile(rng.below(SETS)), 1'b1);
+      end
+      fork
+        wait_source_empty();
+        repeat (8) begin
+          ready_mode = READY_LOW;
+          wait_core(rng.range(200, 900));
+          ready_mode = READY_RANDOM;
+          wait_core(rng.range(50, 400));
+        end
+      join
+      wait_drain();
+    endtask
+
+    // The same profiles sent without gaps and then with them, each pass from
+    // fresh contexts, give the same reports lane by lane. The check compares
+    // the design with itself and uses no model.
+    task gap_against_gap_free(model_config_t cfg);
+      trk_stored_profile profiles [$];
+      report_t           gap_free [LANES][$];
+      int                compared;
+      int                count;
+      int                set;
+
+      // Some sets come twice in a row, so that gapped first beats wait
+      set = 0;
+      for (int n = 0; n < 4 * SETS; n++) begin
+        if (!rng.chance(25))
+          set = n % SETS;
+        case ((n + n / SETS) % 4)
+          0, 1: build_site_profile();
+          2:    build_first_beat_profile();
+          default: begin
+            build_long_gaps(1'b0);
+            add_regular_peaks(0, 8);
+          end
+        endcase
+        profiles.push_back(peak_profile(set));
+      end
+
+      // The first pass starts from a commit, the second from a core reset
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 0) begin
+          fresh_contexts(cfg);
+        end else begin
+          pulse_core_reset(CORE_RESET_MIN);
+          wait_core_reset_done();
+          commit_config(cfg);
+        end
+        for (int lane = 0; lane < LANES; lane++)
+          recorded_reports[lane].delete();
+        record_reports = 1'b1;
+        foreach (profiles[n])
+          queue_stored(profiles[n], pass == 1);
+        wait_drain();
+        record_reports = 1'b0;
+        if (pass == 0)
+          for (int lane = 0; lane < LANES; lane++)
+            gap_free[lane] = recorded_reports[lane];
+      end
+
+      compared = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        count = gap_free[lane].size();
+        if (recorded_reports[lane].size() != count) begin
+          pass_mismatches++;
+          fail($sformatf("lane %0d gave %0d reports with gaps and %0d without", lane,
+                         recorded_reports[lane].size(), count));
+          if (recorded_reports[lane].size() < count)
+            count = recorded_reports[lane].size();
+        end
+        for (int n = 0; n < count; n++) begin
+          compared++;
+          if (!reports_equal(recorded_reports[lane][n], gap_free[lane][n])) begin
+            pass_mismatches++;
+            fail($sformatf("lane %0d report %0d with gaps %s, without %s", lane, n,
+                           report_text(recorded_reports[lane][n]), report_text(gap_free[lane][n])));
+          end
+        end
+      end
+      $display("gapped against gap-free pass: %0d reports compared, %0d differ", compared,
+               pass_mismatches);
+      if (compared < 4 * SETS * LANES)
+        fail($sformatf("only %0d reports compared between the passes", compared));
+    endtask
+
     task test_gap();
       model_config_t cfg;
       int            worst;
-      int unsigned   from_cycle;
-      int            peak_bins [$];
-      lane_bins_t    sample_i;
-      lane_bins_t    sample_q;
-      bin_array_t    idle;
       cfg = make_config(32'hFFFF_FFFF, 'h30, 'h18, 2, 3, 2, 3, 3);
       commit_config(cfg);
       randomize_channels();
@@ -1564,9 +1892,8 @@ package trk_tb_env_pkg;
         fail($sformatf("symbol took %0d cycles besides the gaps, limit 2100", worst - 80));
       wait_drain();
 
-      // Random gaps
+      // Random gaps between profiles
       stall_cycles = 0;
-      from_cycle   = core_cycle;
       for (int n = 0; n < 16; n++) begin
         queue_channel_profile(n % SETS);
         queue_idle(rng.range(1, 40));
@@ -1576,24 +1903,23 @@ package trk_tb_env_pkg;
         fail($sformatf("%0d stall cycles with random gaps", stall_cycles));
       wait_drain();
 
-      // Idle cycles inside profiles, with candidates over every bin. Gaps
-      // are kept at least five bins from every peak, because the detector
-      // still misses or misplaces a candidate that has a gap among its
-      // neighbours, which is an open fault of the design.
-      for (int n = 0; n < 3 * SETS; n++) begin
-        peak_bins.delete();
-        for (int b = rng.below(9); b < BINS; b += rng.range(10, 14))
-          peak_bins.push_back(b);
-        for (int b = 0; b < BINS; b++)
-          idle[b] = 0;
-        for (int k = 1; k < peak_bins.size(); k++)
-          if (rng.chance(60))
-            idle[(peak_bins[k - 1] + peak_bins[k]) / 2] = rng.range(1, 5);
-        for (int lane = 0; lane < LANES; lane++)
-          peaks_profile(rng, peak_bins, 900, 0.5 * lane, sample_i[lane], sample_q[lane]);
-        queue_gapped_profile(n % SETS, sample_i, sample_q, idle);
-      end
-      wait_drain();
+      // Gaps inside profiles
+      start_part();
+      gap_peaks(cfg);
+      end_part("peaks");
+      start_part();
+      gap_first_beats(cfg);
+      end_part("first_beats");
+      start_part();
+      gap_long(cfg);
+      end_part("long");
+      start_part();
+      gap_stalled(cfg);
+      end_part("stalled");
+      start_part();
+      gap_against_gap_free(cfg);
+      end_part("gap_free_pass");
+      ready_mode = READY_ALWAYS;
     endtask
 
     // =======================================================================
@@ -1863,6 +2189,8 @@ package trk_tb_env_pkg;
       commit_config(cfg);
       queue_symbol();
       wait_drain();
+
+      leave_test_mode(cfg);
     endtask
 
     // Core reset of the minimum length with a profile presented throughout;
@@ -1905,6 +2233,105 @@ package trk_tb_env_pkg;
       ahb_read(ADDR_FILTER, value);
       ahb_read(ADDR_COMMIT, value);
       ahb_read(ADDR_ID, value);
+    endtask
+
+    // -----------------------------------------------------------------------
+    //  Test mode exit
+    // -----------------------------------------------------------------------
+
+    // Test mode with scan shift at the shift period, random chain data and
+    // random functional inputs, entered in mid-traffic
+    task run_test_mode(int shift_cycles);
+      outputs_judged = 1'b0;
+      source_flush   = 1'b1;
+      source_junk    = 1'b1;
+      bus_junk       = 1'b1;
+      test_mode      = 1'b1;
+      wait_core(4);
+      shift_clocks = 1'b1;
+      scan_en      = 1'b1;
+      wait_core(shift_cycles);
+
+      // One capture cycle, then a second shift
+      scan_en = 1'b0;
+      wait_core(1);
+      scan_en = 1'b1;
+      wait_core(shift_cycles);
+
+      scan_en = 1'b0;
+      wait_core(2);
+      shift_clocks = 1'b0;
+      test_mode    = 1'b0;
+      source_junk  = 1'b0;
+      bus_junk     = 1'b0;
+      wait_core(4);
+    endtask
+
+    task check_reset_values();
+      bit [31:0] value;
+      bit [31:0] want;
+      wait_fab(60);
+      for (int a = 0; a <= ADDR_MON_WAIT; a += 4) begin
+        ahb_read(a[11:0], value);
+        case (a[11:0])
+          ADDR_ID:        want = ID_VALUE;
+          ADDR_THRESHOLD: want = THRESHOLD_RESET;
+          ADDR_FILTER:    want = FILTER_RESET;
+          default:        want = 32'h0;
+        endcase
+        if (value != want)
+          fail($sformatf("register %03h reads %08h after test mode and both resets, reset value %08h",
+                         a, value, want));
+      end
+    endtask
+
+    // Scan leaves every flop undefined, so nothing is judged from the entry
+    // into test mode until both resets act. The fabric reset lies inside the
+    // core reset, both at their minimum length.
+    task leave_test_mode(model_config_t cfg);
+      int id;
+      int waited;
+      for (int trial = 0; trial < 2; trial++) begin
+        commit_config(cfg);
+        ready_mode    = trial == 0 ? READY_RANDOM : READY_LOW;
+        ready_percent = 70;
+        queue_symbol();
+        wait_core(rng.range(300, 1500));
+        ahb_wait_all();
+        run_test_mode(rng.range(100, 200));
+
+        ready_mode = READY_RANDOM;
+        fork
+          pulse_core_reset(CORE_RESET_MIN);
+          begin
+            wait_core(rng.range(0, 2));
+            pulse_fab_reset(FAB_RESET_MIN);
+            id = ahb_push(AHB_READ, ADDR_THRESHOLD);
+            id = ahb_push(AHB_READ, ADDR_STATUS);
+          end
+          begin
+            waited = 0;
+            while ((!core_reset_acting || fab_pin_history[0]) && waited < 40) begin
+              @(core_rise);
+              waited++;
+            end
+            if (waited >= 40)
+              fail("bench: the two resets never acted together");
+            outputs_judged = 1'b1;
+          end
+        join
+        wait_core_reset_done();
+        ahb_wait_all();
+        check_reset_values();
+
+        // First profiles after the resets, from fresh contexts
+        commit_config(cfg);
+        queue_symbol();
+        queue_symbol();
+        wait_drain();
+        check_status(1'b0);
+      end
+      ready_mode = READY_ALWAYS;
     endtask
 
     // =======================================================================
@@ -2325,7 +2752,7 @@ package trk_tb_env_pkg;
 
     task run();
       if (self_test(2000) != 0)
-        fail("reference model self-test");
+        fail("gap_free model self-test");
 
       case (test_name)
         "reset_core": power_up(CORE_RESET_MIN, FAB_RESET_MIN);
