@@ -686,6 +686,7 @@ module trk_lane
   ) u_peak (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .now          (now),
     .beat_valid   (beat_valid),
     .beat         (beat),

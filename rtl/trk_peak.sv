@@ -9,6 +9,7 @@ module trk_peak
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [7:0]  now,
 
   // Beat stream
@@ -109,7 +110,20 @@ module trk_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Data registers of the power pipeline load with their beat only
+  logic in_clk;
+  logic part_clk;
+  logic square_clk;
+  logic power_clk;
+
+  trk_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_sample_i <= beat.sample_i;
     in_sample_q <= beat.sample_q;
   end
@@ -150,7 +164,14 @@ module trk_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  trk_clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (in_beat),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
     part_i_low  <= product_i_low;
     part_i_high <= product_i_high;
     part_q_low  <= product_q_low;
@@ -187,7 +208,14 @@ module trk_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  trk_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (part_beat),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     square_power_i <= square_i;
     square_power_q <= square_q;
   end
@@ -216,8 +244,15 @@ module trk_peak
     end
   end
 
-  always_ff @(posedge clk) begin
-    power     <= square_power_i + square_power_q;
+  trk_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (square_beat),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    power <= square_power_i + square_power_q;
   end
 
   // -----------------------------------------------------------------------
@@ -310,6 +345,11 @@ module trk_peak
   //  Candidate test
   // -----------------------------------------------------------------------
 
+  // The test stage and decision stages 0 to 3 hold consecutive bins of a
+  // profile. They advance when a beat or an abandon reaches the power stage,
+  // so a source gap inside a profile moves nothing. A last bin or an abandon
+  // in these stages also advances without a beat, together with the stages
+  // ahead of it, while the stages behind it keep the next profile.
   logic        test_beat;
   logic        test_abandon;
   logic        test_first;
@@ -319,6 +359,32 @@ module trk_peak
   logic [23:0] test_power_before;
   logic        test_decided;
   logic        test_candidate;
+  logic [3:0]  decision_beat;
+  logic [3:0]  decision_abandon;
+  logic [3:0]  decision_first;
+  logic [3:0]  decision_last;
+  logic [3:0]  decision_decided;
+  logic [3:0]  decision_candidate;
+  logic [7:0]  decision_bin;
+  logic [3:0]  marker;
+  logic [3:0]  advance;
+  logic [3:0]  leave;
+  logic        window_clk;
+
+  assign marker[0] = test_last | test_abandon;
+
+  for (genvar stage = 1; stage < 4; stage++) begin : g_marker
+    assign marker[stage] = decision_last[stage - 1] | decision_abandon[stage - 1];
+  end
+
+  assign advance[0] = power_beat | power_abandon | marker[0];
+
+  for (genvar stage = 1; stage < 4; stage++) begin : g_advance
+    assign advance[stage] = advance[stage - 1] | marker[stage];
+  end
+
+  // Decision stage 3 holds a bin for one cycle, the others until they advance
+  assign leave = {1'b1, advance[3:1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -327,58 +393,62 @@ module trk_peak
       test_first   <= 1'b0;
       test_last    <= 1'b0;
       test_detect  <= 1'b0;
-    end else begin
+    end else if (advance[0]) begin
       test_beat    <= power_beat;
       test_abandon <= power_abandon;
       test_first   <= power_first;
-      test_last    <= power_last;
+      test_last    <= power_beat & power_last;
       test_detect  <= power_detect;
     end
   end
 
-  always_ff @(posedge clk) begin
+  trk_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (advance[0]),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     test_power        <= power;
     test_power_before <= test_power;
   end
 
-  // The next bin is in the power stage. A bin whose successor is missing
-  // belongs to an abandoned profile and is never decided.
+  // The next bin is in the power stage when the test stage advances. A bin
+  // followed by an abandon is never decided.
   assign test_decided   = test_last | (power_beat & !power_first);
   assign test_candidate = test_beat & test_detect & test_decided
                         & ({4'd0, test_power} > det_thr)
                         & (test_first | (test_power > test_power_before))
                         & (test_last | (test_power >= power));
 
-  // Decision stages 0 to 3
-  logic [3:0]      decision_beat;
-  logic [3:0]      decision_abandon;
-  logic [2:0]      decision_first;
-  logic [3:0]      decision_last;
-  logic [2:0]      decision_decided;
-  logic [3:0]      decision_candidate;
-  logic [7:0]      decision_bin;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      decision_beat      <= 4'd0;
-      decision_abandon   <= 4'd0;
-      decision_first     <= 3'd0;
-      decision_last      <= 4'd0;
-      decision_decided   <= 3'd0;
-      decision_candidate <= 4'd0;
+      decision_beat    <= 4'd0;
+      decision_abandon <= 4'd0;
+      decision_last    <= 4'd0;
     end else begin
-      decision_beat      <= {decision_beat[2:0], test_beat};
-      decision_abandon   <= {decision_abandon[2:0], test_abandon};
-      decision_first     <= {decision_first[1:0], test_first};
-      decision_last      <= {decision_last[2:0], test_last};
-      decision_decided   <= {decision_decided[1:0], test_decided};
-      decision_candidate <= {decision_candidate[2:0], test_candidate};
+      decision_beat    <= (advance & {decision_beat[2:0], test_beat})
+                        | (~advance & ~leave & decision_beat);
+      decision_abandon <= (advance & {decision_abandon[2:0], test_abandon})
+                        | (~advance & ~leave & decision_abandon);
+      decision_last    <= (advance & {decision_last[2:0], test_last})
+                        | (~advance & ~leave & decision_last);
     end
   end
 
-  // Bins of a profile arrive in order, so the bin in stage 3 is counted
   always_ff @(posedge clk) begin
-    if (decision_beat[2])
+    decision_first     <= (advance & {decision_first[2:0], test_first})
+                        | (~advance & decision_first);
+    decision_decided   <= (advance & {decision_decided[2:0], test_decided})
+                        | (~advance & decision_decided);
+    decision_candidate <= (advance & {decision_candidate[2:0], test_candidate})
+                        | (~advance & decision_candidate);
+  end
+
+  // Bins of a profile arrive in order, so the bin entering stage 3 is counted
+  always_ff @(posedge clk) begin
+    if (advance[3] && decision_beat[2])
       decision_bin <= decision_first[2] ? 8'd0 : decision_bin + 8'd1;
   end
 
