@@ -398,4 +398,21 @@ module trk_assoc
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (load_valid && select_valid |-> load_bank != select_bank))
     else $error("trk_assoc: bank load into the bank being updated");
 
+  // A load strobes a slot only with a valid load beat, also while a paused
+  // bank load waits at that slot
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (|load_hit |-> load_valid))
+    else $error("trk_assoc: bank slot strobed without a valid load beat");
+
+  // A slot changes only by a load or an update of that slot
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_check
+    for (genvar slot = 0; slot < TAPS; slot++) begin : g_slot_check
+      assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |->
+        ($changed({tap_delay[bank][slot], tap_valid[bank][slot], tap_age[bank][slot],
+                   tap_claimed[bank][slot], tap_born[bank][slot]})
+         |-> $past(rst || update_hit[bank][slot]
+                   || (load_valid && load_bank == 1'(bank) && load_slot == 6'(slot)))))
+        else $error("trk_assoc: bank %0d slot %0d written without a load or an update", bank, slot);
+    end
+  end
+
 endmodule

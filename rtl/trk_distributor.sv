@@ -305,4 +305,8 @@ module trk_distributor
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (!(near_valid && near_abandon)))
     else $error("trk_distributor: beat and abandon in one cycle");
 
+  // A lane beat is a beat that passed the profile checks, also right after reset
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(1'b1, 8) |-> (near_valid |-> $past(pass)))
+    else $error("trk_distributor: beat to lanes 0 and 1 without a passed beat");
+
 endmodule
