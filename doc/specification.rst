@@ -594,9 +594,14 @@ After test mode (``test_mode`` and ``scan_en`` high, then low) the block
 guarantees nothing without a reset. Every flop holds what the chains or
 a capture left in it, the reset register included, and no port or
 register is defined. Test mode writes no macro, since ``ce_in`` is held
-low. Both resets must then be applied as at power-up (6.1). After both
-the block behaves as from power-up, with every context disabled until
-software commits a configuration.
+low. Until both resets have acted, ``prof_ready`` and ``rpt_valid`` may
+be high and the report fields arbitrary, so the source must hold its
+beats and the sink must ignore reports. Both resets must then be applied
+as at power-up (6.1), with the fabric reset inside the core reset, and
+``test_mode`` and ``scan_en`` must stay low for the whole minimum length
+of each, since a scan flop in shift takes ``scan_in`` instead of its
+reset. After both the block behaves as from power-up, with every context
+disabled until software commits a configuration.
 
 6.6 Synchronizers
 -----------------
