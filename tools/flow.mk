@@ -38,8 +38,8 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-def \
-        flow-check flow-check-final flow-timing flow-stage flow-clock-tree flow-clocks flow-image flow-image-routed \
-        flow-record flow-times flow-clean
+        flow-check flow-check-final check-floorplan check-floorplan-final flow-timing flow-stage \
+        flow-clock-tree flow-clocks flow-image flow-image-routed flow-record flow-times flow-clean
 
 # -------------------------------------------------------------------------
 #  Inputs by content
@@ -123,12 +123,19 @@ flow-def: flow-place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/3_place.def
 
 flow-check: flow-def
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan
+
+flow-check-final: flow-final
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-final
+
+# The same checks on the DEF as it stands, with no layout stage first
+check-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def \
 	  --lef $(FLOW_LEFS) --config flow/config.mk \
 	  --chains $(FLOW_RESULTS)/scan_chains.tsv \
 	  --report $(FLOW_REPORTS)/floorplan_check.txt
 
-flow-check-final: flow-final
+check-floorplan-final:
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def \
 	  --lef $(FLOW_LEFS) --config flow/config.mk \
 	  --chains $(FLOW_RESULTS)/scan_chains.tsv \

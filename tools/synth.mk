@@ -71,7 +71,8 @@ equiv-placed: flow-place
 #  Withdrawn shape
 # -------------------------------------------------------------------------
 
-# Also every netlist and DEF of the layout run that exists
+# Also the layout flow's macro views, which no built list records, and
+# every netlist and DEF of the layout run that exists
 check-withdrawn: $(SYNTH_NETLIST)
-	scripts/check_withdrawn.sh $(SYNTH_NETLIST) $(SYNTH_DIR)/libraries.txt $(SYNTH_KIT) \
+	scripts/check_withdrawn.sh $(SYNTH_NETLIST) $(SYNTH_DIR)/libraries.txt $(SYNTH_KIT) flow/config.mk \
 	  $(if $(FLOW_RESULTS),$(wildcard $(FLOW_RESULTS)/*.v $(FLOW_RESULTS)/*.def)) $(WITHDRAWN_FILES)
