@@ -114,3 +114,94 @@ scheme = "qualified"
 from   = ["u_regs.status_bus"]
 to     = ["u_regs.status_copy"]
 reason = "held status snapshot, loaded only while no request is up and sampled by the fabric on its synchronized request"
+
+# ----------------------------------------------------------------------
+#  Hand-off views, committed and rebuilt by make views
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/trs_tracker.lef"
+built     = "build/views/trs_tracker.lef"
+
+[[rebuilt]]
+committed = "views/trs_tracker_*.lib"
+built     = "build/views/trs_tracker_*.lib"
+
+[[rebuilt]]
+committed = "views/trs_tracker_*.sdc"
+built     = "build/views/trs_tracker_*.sdc"
+
+[[rebuilt]]
+committed = "views/trs_tracker_pins.tsv"
+built     = "build/views/trs_tracker_pins.tsv"
+
+# ----------------------------------------------------------------------
+#  Planted faults of the project's own checks
+# ----------------------------------------------------------------------
+
+# A copy of the project holds no built file over 1 MB unless the run
+# reads it or a fault needs it, so every fault on the layout names its
+# files. The netlist is taken as built (make -o), because a copy lacks
+# the kit's Liberty files and cannot synthesize again.
+
+# Withdrawn shape in the list that synthesis read
+[[fault]]
+name    = "withdrawn_synth_list"
+build   = "echo build/platform/asap7/lib/NLDM/fakeram_256x128.lib >> build/synth/libraries.txt"
+command = "make -o build/synth/trs_tracker.v check-withdrawn"
+says    = "check_withdrawn: FAIL build/synth/libraries.txt names 256x128"
+
+# Withdrawn shape in the layout flow's macro views
+[[fault]]
+patch   = "tests/faults/withdrawn_flow_macro.patch"
+command = "make -o build/synth/trs_tracker.v check-withdrawn"
+says    = "check_withdrawn: FAIL flow/config.mk names 256x128"
+
+# Profile pin moved to the left edge of the routed block
+[[fault]]
+name    = "floorplan_pin_side"
+build   = "python3 tests/faults/damage_def.py pin prof_valid build/flow/results/asap7/trs_tracker/base/6_final.def"
+command = "make check-floorplan-final"
+says    = "signal pins misplaced ['prof_valid on left']"
+needs   = ["build/flow/results/asap7/trs_tracker/base/6_final.def",
+           "build/flow/results/asap7/trs_tracker/base/scan_chains.tsv"]
+
+# Logic cell moved into the notch of the routed block
+[[fault]]
+name    = "floorplan_notch_cell"
+build   = "python3 tests/faults/damage_def.py cell build/flow/results/asap7/trs_tracker/base/6_final.def"
+command = "make check-floorplan-final"
+says    = "notch cells            FAIL 1 in the notch"
+needs   = ["build/flow/results/asap7/trs_tracker/base/6_final.def",
+           "build/flow/results/asap7/trs_tracker/base/scan_chains.tsv"]
+
+# Chains 3 and 4 swapped at scan_in in the placed netlist
+[[fault]]
+name    = "scan_chains_swapped"
+build   = "make build/scan/3_place_swapped.v && mv build/scan/3_place_swapped.v build/scan/3_place.v"
+command = "make scan-shift"
+says    = "SCAN FAIL: chains 3 4,"
+needs   = ["build/flow/results/asap7/trs_tracker/base/3_place.odb",
+           "build/flow/results/asap7/trs_tracker/base/scan_chains.tsv",
+           "build/scan/3_place.v"]
+
+# Chain 6 cut at its middle flop in the placed netlist
+[[fault]]
+name    = "scan_chain_broken"
+build   = "make build/scan/3_place.v && python3 tests/faults/break_scan_chain.py build/scan/3_place.v build/flow/results/asap7/trs_tracker/base/scan_chains.tsv 6"
+command = "make scan-shift"
+says    = "SCAN FAIL: chains 6,"
+needs   = ["build/flow/results/asap7/trs_tracker/base/3_place.odb",
+           "build/flow/results/asap7/trs_tracker/base/scan_chains.tsv",
+           "build/scan/3_place.v"]
+
+# Fabric reset missing on the register behind hreadyout
+[[fault]]
+patch   = "tests/faults/hreadyout_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL: hreadyout is unknown"
+
+# Candidate window of the peak detector advancing in source gaps
+[[fault]]
+patch = "tests/faults/peak_window_gap.patch"
+fails = "bench"

@@ -69,8 +69,9 @@ module trk_xcheck_tb;
     .scan_out         (scan_out)
   );
 
-  // Control outputs after reset
-  int errors = 0;
+  // Control outputs
+  int  errors   = 0;
+  bit  checking = 1'b0;
 
   task automatic check_known(string name, logic value);
     if ($isunknown(value)) begin
@@ -79,22 +80,11 @@ module trk_xcheck_tb;
     end
   endtask
 
-  // +no_core_reset leaves the core reset off, the bad case that shows
-  // the check failing
-  initial begin
-    if ($test$plusargs("no_core_reset"))
-      core_rst_n = 1'b1;
-
-    // Minimum reset lengths with margin
-    repeat (20) @(posedge core_clk);
-    @(posedge fab_clk);
-    fab_rst_n <= 1'b1;
-    @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    repeat (8) @(posedge core_clk);
-
-    repeat (200) begin
-      @(negedge core_clk);
+  // Sampled inside the resets as well, where the specification gives
+  // every control output a value. After the release, idle inputs would
+  // soon set a register that has no reset and hide it.
+  always @(negedge core_clk) begin
+    if (checking) begin
       check_known("prof_ready", prof_ready);
       check_known("rpt_valid", rpt_valid);
       check_known("hreadyout", hreadyout);
@@ -103,6 +93,26 @@ module trk_xcheck_tb;
       if (rpt_valid === 1'b1)
         check_known("rpt fields", ^{rpt_ctx, rpt_doppler, rpt_delay_mean, rpt_delay_spread, rpt_first, rpt_taps});
     end
+  end
+
+  // +no_core_reset leaves the core reset off, the bad case that shows
+  // the check failing
+  initial begin
+    if ($test$plusargs("no_core_reset"))
+      core_rst_n = 1'b1;
+
+    // The core reset acts on the fourth core_clk edge after the pin, the
+    // fabric reset on the first fab_clk edge
+    repeat (6) @(posedge core_clk);
+    checking = 1'b1;
+
+    // Minimum reset lengths with margin
+    repeat (14) @(posedge core_clk);
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    repeat (208) @(posedge core_clk);
 
     if (errors == 0)
       $display("XCHECK PASS");
