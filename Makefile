@@ -7,7 +7,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/trs_tracker.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all kit ci bench early signoff signoff-record signoff-release xcheck clean
+.PHONY: all kit ci bench early signoff signoff-record signoff-release signoff-checks scan-shift-final xcheck clean
 
 all: synth flow-place
 
@@ -36,15 +36,21 @@ early: flow-def
 ci:
 	scripts/ci.sh
 
+# The project's own checks of the routed block, ahead of the sign-off run
+signoff-checks: synth check-withdrawn flow-final check-floorplan-final xcheck scan-shift-final views check-views
+
+scan-shift-final: flow-final
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
+
 # Whole sign-off from a clean checkout, with the views that it compares
-signoff: synth check-withdrawn flow-final xcheck views check-views
+signoff: signoff-checks
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
-signoff-record: synth check-withdrawn flow-final xcheck views check-views
+signoff-record: signoff-checks
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full
 
 # The release bars: nothing may be open
-signoff-release: synth check-withdrawn flow-final xcheck views check-views
+signoff-release: signoff-checks
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
 clean:
