@@ -430,4 +430,14 @@ module trk_regs
     end
   end
 
+  // -----------------------------------------------------------------------
+  //  Assertions
+  // -----------------------------------------------------------------------
+
+  // The fabric copies the status bus only while the core holds its request,
+  // except just after a core reset has cleared the request
+  assert property (@(posedge fab_clk) disable iff (fab_rst !== 1'b0) $past(1'b1, 8) |->
+    (status_take |-> status_req || core_rst || $past(core_rst, 1) || $past(core_rst, 2) || $past(core_rst, 3)))
+    else $error("trk_regs: status copied without a request");
+
 endmodule

@@ -205,3 +205,18 @@ says    = "XCHECK FAIL: hreadyout is unknown"
 [[fault]]
 patch = "tests/faults/peak_window_gap.patch"
 fails = "bench"
+
+# Mutants of the sign-off draw that change no port. The mutants check
+# reads the RTL without assertions, so the RTL assertions that catch them
+# are shown here, in the bench of a copy with the mutant planted.
+[[fault]]
+patch = "tests/faults/mutant_load_hit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mutant_near_valid_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mutant_status_request.patch"
+fails = "bench"
