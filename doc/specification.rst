@@ -74,14 +74,16 @@ The plan estimated 51,200 logic cells (cells other than buffers and tie
 cells) at 32 taps a context. No tap count of the accepted range comes
 near it: trial synthesis gave 76,190 logic cells at 24 taps and 82,314 at
 32. With the synthesis settings and the pipelining that placement asked
-for, the netlist of the current RTL (``f4e480710247``) has 78,287 logic
-cells, 21,603 flops and 16 macros at 24 taps, and that is the planned
+for, the netlist of the current RTL (``465ac621a601``) has 80,533 logic
+cells, 21,605 flops and 16 macros at 24 taps, and that is the planned
 size of the block.
 
 The table compares each unit with the plan. The unit figures come from a
-synthesis of the same RTL with the same settings that keeps each unit's
-hierarchy. It gives 78,865 logic cells in all, 0.7% more than the flat
-netlist. Lane units are counted for one copy.
+synthesis that keeps each unit's hierarchy, with the same settings, of
+the RTL before the peak detector's gap fix and the third synchronizer
+stages (netlist ``f4e480710247``, 78,287 logic cells flat). It gives
+78,865 logic cells in all, 0.7% more than its flat netlist. Lane units
+are counted for one copy.
 
 ===================  ======  ==========  ============  =======
 Unit                 Copies  Planned     Synthesized   Flops
@@ -112,9 +114,9 @@ causes:
   and the 128-bit write word through its stages beside the report sums,
   1,824 flops a lane. The filter is half again its planned size.
 
-The plan also left out the 2,241 clock gates, and lane control holds the
-profile configuration and the SRAM read registers, which it did not
-count.
+The plan also left out the clock gates (2,261 in the current netlist),
+and lane control holds the profile configuration and the SRAM read
+registers, which it did not count.
 
 2 Number formats
 ================

@@ -118,3 +118,16 @@ logic on placed wires. It says nothing of the routed block, and a limit
 on it can be met only by adding a setup repair at placement. Not
 checked: the followed path on the routed block, whose slack lies outside
 the worst paths that the sign-off reports list.
+
+Netlist after the gap fix
+-------------------------
+
+The same holds for netlist ``465ac621a601``, which has the peak
+detector's gap fix and the third synchronizer stages. Placed with ideal
+clocks it misses by 448.1 ps, in lane 1's filter on the power sum
+accumulator (``sum_power_delay[0]`` to ``sum_power_delay[37]``), a chain
+of five ``FAx1`` carry stages loaded by placed wires of about 10 fF. The
+flow's stage report of the routed block gives +30.6 ps in functional
+mode (``make flow-stage STAGE=6_final``). Synthesis placed its cells
+differently from the earlier netlist, so the worst placed path moved;
+the repair after the tree closes it as before.
