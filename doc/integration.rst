@@ -16,8 +16,8 @@ and frequency loops, and is configured over AHB-Lite. It has two
 asynchronous clocks, ``core_clk`` at 1.0 GHz and ``fab_clk`` at 400 MHz,
 16 SRAM macros of the current memory release, full scan in 16 chains,
 and supply pins on M9. The figures below come from the routed block of
-netlist ``f4e480710247`` and its whole sign-off run, unless a section
-names another source.
+netlist ``465ac621a601`` and its whole sign-off run (commit ``5dc72a5``,
+``make signoff-record``), unless a section names another source.
 
 2 Outline
 =========
@@ -153,18 +153,18 @@ flow's extraction of the same block.
 Clock       Corner  Mean      Min       Max       Skew       Port reg.
                     (ps)      (ps)      (ps)      (ps)       from mean
 ==========  ======  ========  ========  ========  =========  ===========
-core_clk    SS      388.1     370.4     399.4     29.0       10.2
-core_clk    FF      222.5     208.1     230.5     22.5       7.0
-fab_clk     SS      222.5     220.4     227.2     6.8        3.9
-fab_clk     FF      120.1     117.5     123.5     6.1        3.6
+core_clk    SS      392.8     377.9     407.3     29.3       9.3
+core_clk    FF      225.0     212.1     236.2     24.1       8.1
+fab_clk     SS      209.5     203.4     212.4     9.0        5.1
+fab_clk     FF      111.9     105.9     114.6     8.7        5.4
 ==========  ======  ========  ========  ========  =========  ===========
 
 The mean is sign-off's figure, and min, max and skew are the clock
-report's, over 21,353 ``core_clk`` and 250 ``fab_clk`` registers. The
-worst clock pin slew is 30.8 ps at TT in sign-off and 49.3 ps over all
-corners in the clock report. The SRAM clock pins arrive 33 to 50 ps
-before the mean at SS, but for two tap macros of lane 3, which arrive 6
-to 11 ps after it.
+report's, over 21,355 ``core_clk`` and 250 ``fab_clk`` registers. The
+worst clock pin slew is 26.3 ps at TT in sign-off and 41.9 ps over all
+corners in the clock report. The SRAM clock pins arrive 39 to 49 ps
+before the mean at SS, and the two tap macros of lane 3 about 80 ps
+before it.
 
 6 Port budgets
 ==============
@@ -174,7 +174,7 @@ registers, not from the clock pin. The budgets hold when the registers
 on the far side of each interface are clocked at the block's mean
 arrival of section 5. The Liberty models carry the insertion delay in
 their arcs, so chip timing with them shows any difference. The port
-registers lie within 10.2 ps of the mean. The budget is the time
+registers lie within 9.3 ps of the mean. The budget is the time
 outside the block, as a maximum; the minimum is 0 for every port.
 
 .. list-table::
@@ -277,20 +277,20 @@ The macros' supply pins on M4 join M5 straps of their own, which reach
 the core grid on M6.
 
 The static drop was analysed at TT (0.7 V) at the power of the sign-off
-workload, 117.7 mW, with every M9 pin shape an ideal source. Each macro
+workload, 117.6 mW, with every M9 pin shape an ideal source. Each macro
 took the full-rate figure of the specification on top of its own
 workload power from its typical view: 6.82 mW for each 256x64 (4.0 mW
 added) and 5.32 mW for each 256x32 (2.5 mW added), 97.2 mW for the 16
-macros. The worst drop was 0.81% (5.68 mV) on VDD and 0.92% (6.42 mV) on
-VSS, both next to the notch's vertical edge (x = 118 um), beyond which
-no strap runs in the upper arm. The limit of 2.5% covers the whole
-path from the chip's bumps, so the chip's grid must bring the supply to
-the block's M9 pins within the remaining 1.58% (11 mV at 0.7 V).
+macros. The worst drop was 0.83% (5.80 mV) on VDD and 0.93% (6.49 mV) on
+VSS, both at a macro clock buffer near the notch's corner (181, 118 um).
+The limit of 2.5% covers the whole path from the chip's bumps, so the
+chip's grid must bring the supply to the block's M9 pins within the
+remaining 1.57% (11 mV at 0.7 V).
 
 9 Test
 ======
 
-Scan is full: all 21,603 flops are in 16 chains, each within one clock
+Scan is full: all 21,605 flops are in 16 chains, each within one clock
 domain, each with its own ``scan_in`` and ``scan_out`` pin. The scan
 flops of ASAP7 (``SDFH``) have only an inverted output, so each flop of a
 chain holds the bit at ``scan_in`` inverted once more than the flop
@@ -300,8 +300,8 @@ table gives the chains.
 ========  ========  ======  =======================
 Chains    Clock     Flops   ``scan_out`` inverted
 ========  ========  ======  =======================
-0 to 7    core_clk  1,424   no
-8 to 14   core_clk  1,423   yes
+0 to 9    core_clk  1,424   no
+10 to 14  core_clk  1,423   yes
 15        fab_clk   250     no
 ========  ========  ======  =======================
 
@@ -335,13 +335,10 @@ The hand-off has these limits:
 - The static drop was taken with every M9 pin shape as an ideal source,
   not at the chip's bumps, which are not known at this level.
 - Sign-off ran the DRC deck on 116 of the die's 576 windows, the sample
-  that the command draws for a die of this size. 70,248 markers in 13
+  that the command draws for a die of this size. 69,738 markers in 14
   rules that stock blocks also break were not judged.
-- Hold at FF is +10.0 ps inside the block. Flat timing at the chip level
+- Hold at FF is +9.8 ps inside the block. Flat timing at the chip level
   can read hold a few picoseconds worse.
-- The two synchronizers on ``core_clk`` are not shown to have enough
-  mean time between failures at SS; the specification, section 6.6, has
-  the estimate.
-- Netlist ``f4e480710247`` gives wrong reports when a source gap inside
-  a profile falls next to a peak. Views of the corrected netlist follow
-  with its routed block.
+- The two handshake synchronizers into ``core_clk`` have three stages,
+  and their mean time between failures is an estimate from library
+  timing (specification, section 6.6).

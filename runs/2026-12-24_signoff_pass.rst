@@ -30,23 +30,23 @@ lines with a figure or a note that the design relies on were::
 
 The main figures of the run are in the table.
 
-=============================  ==================
-Figure                         Value
-=============================  ==================
-setup slack, func, SS          +63.1 ps
-setup slack, shift, SS         +720.2 ps
-hold slack, func and shift, FF +10.0 ps
-clock latency / skew           388 ps / 27.3 ps
-port skew                      10.2 ps
-clock pin slew                 30.8 ps
-power (workload)               117.7 mW, of which
-                               macros 97.2 mW
-static IR drop                 0.92% (6.4 mV)
-logic cells (synthesis)        78,287
-placed cells                   92,774
-cell area                      15,846 um2
-router and DRC violations      0 and 0
-=============================  ==================
+===============================  ==================
+Figure                           Value
+===============================  ==================
+setup slack, func, SS            +63.1 ps
+setup slack, shift, SS           +720.2 ps
+hold slack, func and shift, FF   +10.0 ps
+clock latency / skew             388 ps / 27.3 ps
+port skew                        10.2 ps
+clock pin slew                   30.8 ps
+power (workload)                 117.7 mW, of which
+                                 macros 97.2 mW
+static IR drop                   0.92% (6.4 mV)
+logic cells (synthesis)          78,287
+placed cells                     92,774
+cell area                        15,846 um2
+router and DRC violations        0 and 0
+===============================  ==================
 
 Hold at FF ends at +10.0 ps (9.96 ps) because every hold repair of the
 flow aims at a slack of 10 ps, on top of the 10 ps hold uncertainty of

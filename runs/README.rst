@@ -7,8 +7,8 @@ Run table
 
 Each row is one run of the flow that decided something, with its netlist
 (the first 12 hex digits of its sha256) and the stage it reached. Setup is
-at SS with 5% OCV in the flow's constraints, hold at FF; times in ps, TNS
-in ns, area of the standard cells in um2. Placement rows have ideal
+the functional mode's at SS with 5% OCV in the flow's constraints, hold at
+FF; times in ps, TNS in ns, area of the standard cells in um2. Placement rows have ideal
 clocks. A dash is a figure the run did not give.
 
 ==========  ============  ==========  =======  =======  ======  ========  =====  ========
@@ -25,11 +25,20 @@ Date        Netlist       Stage       WNS      TNS      Hold    Overflow  DRC   
 2026-12-24  f4e480710247  3_place     -189.5   -1.58    --      --        --     --
 2026-12-24  f4e480710247  5_1_grt     --       --       --      0         --     --
 2026-12-24  f4e480710247  6_final     +55.7    0        +10.1   0         0      16,048
+2026-12-24  b921d388c0b7  3_place     -207.3   -2.42    --      --        --     --
+2026-12-24  b921d388c0b7  5_1_grt     +19.7    0        +10.0   0         --     16,079
+2026-12-24  b921d388c0b7  6_final     +41.7    0        +10.1   0         0      16,080
+2026-12-24  465ac621a601  3_place     -448.1   -9.27    --      --        --     --
+2026-12-24  465ac621a601  6_final     +30.6    0        +10.1   0         0      16,379
 ==========  ============  ==========  =======  =======  ======  ========  =====  ========
 
 The records beside this file give cause and fix of the runs that changed
 the design: the tap count from trial synthesis, the synthesis margin
-and RTL pipelining judged at placement, and the sign-off run of the last
-row's block, whose own timing (+63.1 ps setup, +10.0 ps hold) differs
+and RTL pipelining judged at placement, and the sign-off run of the
+block of netlist ``f4e480710247``, whose own timing (+63.1 ps setup, +10.0 ps hold) differs
 from the flow's by its extraction. The routed runs are described in
-the record of the first routed block.
+the record of the first routed block. Netlist ``b921d388c0b7`` has the
+peak detector's gap fix, and ``465ac621a601`` also the third
+synchronizer stages; the record of the sign-off after the gap fix gives
+its whole run (+44.8 ps setup, +9.8 ps hold), and the placed-timing
+record explains the placed misses.
