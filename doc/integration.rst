@@ -46,8 +46,8 @@ strap in the notch, and its rows stop 1.08 um short of the notch edges.
 =======
 
 ``make views`` builds every hand-off view into ``build/views/`` from the
-routed database that ``make flow-final`` leaves, and from the parasitics
-of the routed block. It must be run again after every new routed block.
+routed database that ``make flow-final`` leaves, and from the flow's
+extraction of it. It must be run again after every new routed block.
 The text views are also kept in ``views/``, each with a header line that
 names the command that wrote it. The table lists the views.
 
@@ -79,16 +79,25 @@ kit set-up script    ``scripts/setup_kit.sh`` (``make kit``),   no
 ===================  =========================================  =========
 
 The abstract's obstructions cover the L on M1 to M7, which carry the
-block's signals, and on M8 and M9, which carry its supply straps. The
-notch has no obstruction on any layer (``NONE``), so the IFFT engine can
-abut and route up to the inner edges. The block's own database keeps
-routing obstructions over the notch to hold its wires out, and these are
-not part of the abstract.
+block's signals, with each pin cut out one track pitch round. On M8 they
+cover the block's straps only. M9 has no obstruction, because its 40
+straps are the VDD and VSS pins, which the chip's straps join. The notch
+has no obstruction on any layer, so the IFFT engine can abut and route
+up to the inner edges. The L is also given as an ``OVERLAP`` polygon,
+written last in the obstructions because the kit's technology LEF leaves
+the ``OVERLAP`` layer out: a reader that lacks it drops that polygon with
+a warning and keeps the metal obstructions.
 
 Timing through the SRAMs in the Liberty models rests on the macros'
 typical-only views with 10% derate each way and is an estimate. The
 models are written one corner a session from constraints without a
-driving cell, so no arc holds the delay of a port driver.
+driving cell, so no arc holds the delay of a port driver. The setup and
+hold arcs carry the block's 5% on-chip variation derate, but the
+clock-to-output arcs come without it from the model writer (947 ps
+against 995 ps derated on ``hrdata[14]`` in a trial on an earlier
+netlist), so chip timing must derate those arcs itself. The SPEF views
+are the flow's own extraction of the routed block, one file for each
+corner from the kit's single set of extraction rules.
 
 4 Pins
 ======
