@@ -10,7 +10,7 @@
 
 set -euo pipefail
 
-: "${FLOW_HOME:?FLOW_HOME is not set}"
+FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 source_dir="$FLOW_HOME/platforms/asap7"
 target_root="${1:-build/platform}"
 target_dir="$target_root/asap7"
