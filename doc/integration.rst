@@ -239,7 +239,10 @@ Both clocks must run while either reset is asserted.
   inputs. Minimum length 4 ``fab_clk`` cycles.
 - At power-up and after test mode both resets must be applied, and the
   fabric reset must be asserted for at least its minimum length while
-  the core reset is asserted.
+  the core reset is asserted. ``test_mode`` and ``scan_en`` must be low
+  for the whole of each reset. Until both resets have acted the ports
+  are undefined, so the source holds its beats and the sink ignores
+  ``rpt_valid``.
 - A reset of one domain alone leaves the other running. After a core
   reset every context stays disabled until software commits a
   configuration.

@@ -41,4 +41,5 @@ the record of the first routed block. Netlist ``b921d388c0b7`` has the
 peak detector's gap fix, and ``465ac621a601`` also the third
 synchronizer stages; the record of the sign-off after the gap fix gives
 its whole run (+44.8 ps setup, +9.8 ps hold), and the placed-timing
-record explains the placed misses.
+record explains the placed misses. The release 1.0 record gives the
+runs made on the release commit and their comparison with the README.
