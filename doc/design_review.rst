@@ -133,8 +133,97 @@ layout run that covers it. Bench runs are named by their plusargs.
        mean and spread with the true tap count (5.1).
      - ``test=zero_power``
 
-2 Cases not yet worked through
+2 Statistics clear
+==================
+
+The statistics clear of release 1.1 changes the architecture, so the
+changed specification (6.4, 6.5, 6.7) and interface (2.1 to 2.3 and the
+orderings) were reviewed against the requirements before the RTL patch
+was written, by working the orderings of the clear and the software
+procedure through cycle by cycle. The table gives each finding, its
+fix and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - After a commit (tag 1) and a clear (tag 2), a fabric reset alone
+       returned ``TAG_WRITTEN`` to 0 while the core kept
+       ``TAG_CLEARED`` 2. The same start-up then sent a clear with tag 2,
+       and a copy loaded before it already matched, so software read
+       counts from before the clear. A tag that wrapped after 16 writes
+       failed the same way.
+     - serious
+     - The clear procedure reads ``TAG_WRITTEN`` and ``TAG_CLEARED``
+       first, sends a spacer clear while the next tag is 0 or equals
+       ``TAG_CLEARED``, and checks ``TAG_WRITTEN`` after the write
+       (interface 2.2). No gate is added.
+     - ``test=reset_fab``, ``test=regs``
+   * - C2
+     - The 16 new registers were to stay outside the scan chains, so
+       their state in capture was arbitrary, and the clear flag could
+       clear 240 counter bits and open 35 clock gates in a capture cycle.
+     - serious
+     - The new registers are scan flops at the ends of a core chain and
+       the fabric chain (6.5, 6.7).
+     - scan shift of the ECO netlist
+   * - C3
+     - 1.0 software may write any value to ``COMMIT``. A write of
+       0xFFFFFFFF would have become a clear, left every context disabled
+       and kept ``TAG_APPLIED`` from reaching ``TAG_WRITTEN``.
+     - moderate
+     - A clear needs ``KEY`` 0x5A in bits 15:8 as well as bit 2, so
+       every other value still commits. The interface states that a
+       clear advances ``TAG_WRITTEN``.
+     - ``test=regs``
+   * - C4
+     - A core reset after the clear had acted but before a copy with its
+       tag reached the fabric left ``TAG_CLEARED`` at 0 in every later
+       copy, so software waited for the tag for ever.
+     - moderate
+     - The procedure ends at a copy with ``CONFIGURED`` 0 after a
+       commit, where the counters count from the core reset
+       (interface 2.2, step 5).
+     - ``test=reset_core``
+   * - C5
+     - The monitors were still specified from the core reset only, and
+       the window of a latency that spans a clear was not given.
+     - minor
+     - Monitors count from the core reset or the last clear, and a
+       latency counts in the window of the cycle in which its monitor
+       register updates (6.4).
+     - ``test=regs``
+   * - C6
+     - The specification called the copy that software finds with the
+       new tag the first one taken after the clear, while copies refresh
+       without software action.
+     - minor
+     - Every copy with the new tag was taken after the clear, and the
+       first one that software reads is the first it sees (6.7).
+     - ``test=regs``
+
+The review found these parts sound: the clear against an increment or
+update in the same cycle, a counter or monitor at its maximum, a clear
+or commit write while the other is pending, the status exchange in
+flight with the three-cycle hold-off, ``PENDING`` after the clear, each
+reset alone and both together, the unchanged synchronizers, the
+register map and the register and gate counts. It did not read the
+netlist, so whether the clock gates in front of the counters clock
+other registers, the take of the request in the clear cycle and the
+timing of the clear net were left to the edit and its sign-off. The
+edit script stops when a clock gate it opens also clocks another
+register, the take is blocked in the clear cycle, and the clear net is
+timed by sign-off.
+
+3 Cases not yet worked through
 ==============================
+
 
 The reviews did not work through zero-tap reports beyond the rule of
 specification 5.1, ``rpt_valid`` during a core reset, or scan and

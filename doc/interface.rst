@@ -120,11 +120,14 @@ Address      Name            Type  Reset        Contents
                                                 CORR_SHIFT, 11:8
                                                 POWER_SHIFT, 15:12
                                                 NF_SHIFT, 18:16 MAX_AGE
-0x010        ``COMMIT``      RW    0x00000000   write: starts a commit;
-                                                read: 0 PENDING, 1
-                                                OVERRUN, 7:4 TAG_WRITTEN
+0x010        ``COMMIT``      RW    0x00000000   write: 2 CLEAR, 15:8 KEY,
+                                                starts a commit or a
+                                                clear; read: 0 PENDING,
+                                                1 OVERRUN, 7:4
+                                                TAG_WRITTEN
 0x014        ``STATUS``      RO    0x00000000   0 CONFIGURED, 7:4
-                                                TAG_APPLIED
+                                                TAG_APPLIED, 11:8
+                                                TAG_CLEARED
 0x018        ``ERRORS``      RO    0            15:0 profile errors
 0x01C        ``ABSORBED``    RO    0            15:0 absorbed candidates
 0x020        ``DROPPED``     RO    0            15:0 dropped candidates
@@ -135,8 +138,8 @@ Address      Name            Type  Reset        Contents
 ===========  ==============  ====  ===========  ==========================
 
 Every other address is unmapped. The counters count from the core reset
-and stop at 0xFFFF. The monitors are in ``core_clk`` cycles and stop at
-0xFF. The reset value of a status register is its value after the fabric
+or the last statistics clear (2.2) and stop at 0xFFFF. The monitors are
+in ``core_clk`` cycles and stop at 0xFF. The reset value of a status register is its value after the fabric
 reset, until the first status exchange.
 
 2.1 Commit
@@ -153,6 +156,62 @@ registers, and reach the core with the next commit.
 ``STATUS.CONFIGURED`` is 1 once the core has applied a commit since its
 reset, and ``STATUS.TAG_APPLIED`` is the tag of the configuration it
 uses. Both are 0 after a core reset.
+
+A write to ``COMMIT`` is a commit unless it is a statistics clear
+(2.2), so every write value that 1.0 software uses still commits, except
+the one value pattern of a clear.
+
+2.2 Statistics clear
+--------------------
+
+A write to ``COMMIT`` with ``CLEAR`` (bit 2) at 1 and ``KEY`` (bits
+15:8) at 0x5A, for example 0x00005A04, is a statistics clear. It is
+accepted, ignored or overrun by the rules of 2.1, and on acceptance it
+increments ``TAG_WRITTEN`` and sets ``PENDING`` as a commit does. The
+core then sets ``ERRORS``, ``ABSORBED``, ``DROPPED``, ``REPORTS``,
+``MON_MATCH``, ``MON_UPDATE`` and ``MON_WAIT`` to 0 at their source,
+also at their maximum, and copies the write's tag into
+``STATUS.TAG_CLEARED``. The clear applies no configuration:
+``CONFIGURED``, ``TAG_APPLIED``, the active configuration, the tracked
+taps, noise floors, profiles and reports are unchanged, whatever the
+configuration registers hold.
+
+``PENDING`` returns to 0 only after the clear has acted in the core. The
+status registers are copies (2.3). Every copy loaded after the clear has
+the clear's tag in ``TAG_CLEARED`` and counts only events after the
+clear. Every copy loaded before it has the older ``TAG_CLEARED`` and
+counts only events before it. ``TAG_CLEARED`` is 0 after a core reset.
+The fabric reset does not change the core's ``TAG_CLEARED``, and tags
+wrap after 16 accepted writes, so a new clear can carry a tag that the
+core already shows. The procedure below avoids such tags.
+
+A clear is made as follows:
+
+1. Read ``COMMIT.TAG_WRITTEN`` (``w``) with ``PENDING`` at 0, and
+   ``STATUS.TAG_CLEARED`` (``c``).
+2. If ``w + 1`` (modulo 16) is 0 or equals ``c``, write a clear, wait for
+   ``PENDING`` to be 0 and return to step 1. This spacer clear advances
+   the tag and applies no configuration.
+3. Write the clear, and read ``COMMIT`` until ``PENDING`` is 0. If
+   ``OVERRUN`` is set or ``TAG_WRITTEN`` is not ``w + 1``, the write was
+   ignored or a fabric reset intervened, and the procedure starts again.
+4. Read ``STATUS`` until ``TAG_CLEARED`` equals ``w + 1``. That copy and
+   every later one count from the clear.
+5. If ``STATUS.CONFIGURED`` reads 0 while a configuration was committed,
+   a core reset has intervened. The counters then count from that reset
+   and step 4 ends.
+
+A clear also advances ``TAG_WRITTEN``, so after one ``TAG_APPLIED`` no
+longer equals ``TAG_WRITTEN`` until the next commit is applied.
+
+2.3 Status copies
+-----------------
+
+The status registers ``STATUS`` to ``MON_WAIT`` are read from a copy that
+the core sends without software action. A copy is at most 40
+``fab_clk`` cycles older than the core state. The core loads all fields
+of a copy in one cycle, and the lane totals in it lag the lanes by two
+``core_clk`` cycles.
 
 3 Orderings
 ===========
@@ -185,6 +244,25 @@ unmapped address or non-word size      ERROR, no register changes
                                        report is lost
 commit overlapping a core reset        may or may not take effect; STATUS
                                        says which
+clear and an increment or monitor      the clear takes precedence; the
+update in the same core cycle          event is counted in neither window
+clear write while a commit or clear    ignored, OVERRUN set
+is pending
+commit write while a clear is pending  ignored, OVERRUN set
+clear against a profile boundary       no effect on the profile; the
+                                       configuration is not applied
+clear against a status exchange in     a copy loaded before the clear is
+flight                                 delivered with the old TAG_CLEARED
+                                       and old counts; no copy is loaded
+                                       in the three core cycles from the
+                                       clear; the next has the new tag and
+                                       counts from the clear
+clear overlapping a core reset         may or may not take effect; the
+                                       counters count from the later one;
+                                       TAG_CLEARED says which
+clear overlapping a fabric reset       may or may not reach the core; the
+                                       fabric reset clears the status copy
+                                       and TAG_WRITTEN
 beat with an unexpected bin or set     the profile is abandoned, ERRORS
                                        counts it
 =====================================  ======================================

@@ -562,7 +562,9 @@ exchange after it, about 10 ``fab_clk`` cycles after the reset ends.
 --------------------
 
 Each lane measures three latencies and keeps the largest of each since
-the core reset.
+the core reset or the last statistics clear (6.7). A latency counts in
+the window of the cycle in which its monitor register updates, so one
+that starts before a clear and ends after it counts after the clear.
 
 ==============  ==================================================  =====
 Monitor         From, to                                            Bound
@@ -579,7 +581,9 @@ the RTL hold the match and update bounds on every run.
 --------
 
 Scan is full. Every flop is in one of 16 chains, each within one clock
-domain, and no chain ends on the first stage of a synchronizer. In
+domain, and no chain ends on the first stage of a synchronizer. The 16
+registers of the statistics clear (6.7) are stitched at the ends of two
+chains. In
 ``test_mode`` every macro's ``ce_in`` is held low. ``scan_en`` drives the
 test enable of every clock gate. The scan chains are stitched in the
 layout flow, so ``scan_out`` is 0 in the RTL.
@@ -589,8 +593,16 @@ Mode        Setting
 ==========  =============================================================
 func        ``test_mode`` 0, ``scan_en`` 0, ``core_clk`` 1.0 GHz,
             ``fab_clk`` 400 MHz
-shift       ``test_mode`` 1, ``scan_en`` 1, both clocks 100 MHz
+shift       ``test_mode`` 1, ``scan_en`` free, both clocks 100 MHz
 ==========  =============================================================
+
+``test_mode`` is static during a test. ``scan_en`` switches between
+shift (1) and capture (0) under test mode, so the shift mode leaves it
+free and times its paths to the test enables of every scan flop and
+clock gate at 100 MHz, for setup and hold at every corner. The tester
+drives it with 40% of the period outside the block, counted from the
+registers of each clock, and the paths from it never cross between the
+clocks. The functional mode holds it at 0.
 
 After test mode (``test_mode`` and ``scan_en`` high, then low) the block
 guarantees nothing without a reset. Every flop holds what the chains or
@@ -648,6 +660,82 @@ With two stages the synchronizers into ``core_clk`` would have about
 too short for a handset modem. The third stage adds one ``core_clk``
 period to each handshake and a factor of about e^36 to the MTBF. The
 synchronizers into ``fab_clk`` have 2.5 ns periods and keep two stages.
+
+6.7 Statistics clear
+--------------------
+
+Release 1.1 adds a clear of the counters and monitors that leaves
+tracking running. It is made as an ECO of the routed 1.0 database, so
+its logic is chosen for the smallest edit of that netlist.
+
+A write to ``COMMIT`` with bit 2 (``CLEAR``) set and bits 15:8
+(``KEY``) at 0x5A is a clear request. Every other write value is a
+commit, as in 1.0, so that software which writes all ones or any other
+value to ``COMMIT`` still commits. The request uses the configuration
+crossing (6.2) and is accepted, ignored or
+overrun exactly as a commit is. On acceptance ``TAG_WRITTEN``
+increments, the held bus is loaded as for a commit and also takes a
+clear flag, ``OVERRUN`` clears and ``PENDING`` sets. No new synchronizer
+is added, so the estimates of 6.6 stand.
+
+When the core takes a request whose clear flag is set, it copies the
+tag into ``TAG_CLEARED`` and leaves the active configuration,
+``CONFIGURED`` and ``TAG_APPLIED`` as they are. Nothing is marked fresh
+and the lanes see no application. In the next cycle (cycle ``x``) the
+clear is asserted for one cycle. At the end of cycle ``x`` it sets to 0
+every register behind ``ERRORS``, ``ABSORBED``, ``DROPPED``,
+``REPORTS``, ``MON_MATCH``, ``MON_UPDATE`` and ``MON_WAIT`` in the
+lanes, the distributor and the report unit, also where a count has
+stopped at its maximum. An increment or monitor update in cycle ``x``
+is lost, since the clear takes precedence. The core raises the
+acknowledge at the same edge, so ``PENDING`` reads 0 only after the
+clear has acted. A clear changes no tap, noise floor, fresh flag,
+profile, report or configuration.
+
+The lane totals reach the status snapshot two cycles after the lane
+registers (6.3). The core therefore loads no snapshot in cycles ``x``
+to ``x + 2``. Every snapshot loaded before ``x`` holds the old
+``TAG_CLEARED`` and only counts from before the clear. Every snapshot
+loaded after ``x + 2`` holds the new tag and only counts from after it.
+Every copy with the new tag was therefore taken after the clear, and
+the first such copy that software reads is the first it sees after the
+clear. Software tells the copies apart by the procedure of the
+interface (2.2), which avoids a tag that the core may already show.
+
+The core reset clears ``TAG_CLEARED`` and the clear's own registers. A
+clear request that overlaps a core reset may or may not take effect,
+and the counters then count from the later of the two. A clear request
+that overlaps a fabric reset may or may not reach the core, as a commit
+may (6.2). The fabric reset returns ``TAG_WRITTEN`` to 0 but leaves
+``TAG_CLEARED`` in the core, and both tags wrap after 16 writes, so a new
+clear can carry the tag that the core already shows. The clear
+procedure of the interface skips such tags.
+
+The edit is counted on the 1.0 netlist. Synthesis folded the core reset
+into each register bit's logic, so no shared node of the counters can
+take the clear. One 2-input AND gate is placed before the data input of
+every counted bit, and one 2-input OR gate joins the clear to each
+distinct enable of the clock gates in front of them. The 16 bits of
+``MON_MATCH`` above the 4-bit match latency are constant and need no
+gate. The table gives the registers and gates that the ECO adds.
+
+==========================================  =========  =====================
+Part                                        Registers  Gates
+==========================================  =========  =====================
+Counter and monitor bits, 4 lanes           0          208 AND
+``ERRORS`` and ``REPORTS`` bits             0          32 AND
+Clock gates of those bits (35 gates)        0          17 OR
+Clear flag and key decode                   1          about 4
+Clear, two hold-off stages, tag              7          about 12
+``TAG_CLEARED`` in snapshot and copy        8          about 8
+Request decode and read data                0          about 8
+Buffers of the clear net (repair)           0          about 20
+Total                                       16         about 310
+==========================================  =========  =====================
+
+The 16 new registers are scan flops. They are stitched at the ends of
+two chains of their own clock, so the scan ports and the order of every
+1.0 flop stay as they are and only those two chains grow.
 
 7 Flow control
 ==============
