@@ -16,6 +16,12 @@ TRANSITION_LIMIT_PS = 80.0
 # Mode whose budgets the models are held to
 MODE = "func"
 
+# Clock-to-output against the sign-off arrival
+ARRIVAL_TOLERANCE_PS = 2.0
+ARRIVAL_TOLERANCE_SHARE = 0.01
+ARRIVAL_COLUMNS = ["port", "clock", "clock_late", "clock_early", "clock_slew_late", "clock_slew_early",
+                   "late_rise", "late_fall", "early_rise", "early_fall"]
+
 
 class Report:
     def __init__(self):
@@ -370,18 +376,47 @@ def interpolate(points, at):
     return y0 + (y1 - y0) * (at - x0) / (x1 - x0)
 
 
-def worst_delay(library, timing, load):
+# The model's load index is the whole net, its own pin included: a timer
+# adds the pin capacitance to the load, and the first index is that figure.
+def pin_load(pin, kind, load):
+    edge = kind.split("_")[1]
+    return float(pin.attrs.get(f"{edge}_capacitance", pin.attrs.get("capacitance", "0"))) + load
+
+
+def delay_table(library, table):
+    rows, indices, variables = table_values(library, table)
+    if variables != ["input_net_transition", "total_output_net_capacitance"] or len(indices) != 2 \
+            or len(rows) != len(indices[0]) or any(len(row) != len(indices[1]) for row in rows):
+        raise ValueError(f"delay table {table.args} is not transition by load")
+    return rows, indices
+
+
+def worst_delay(library, pin, timing, load):
     # Latest clock-to-output at the given load, over clock transitions within the limit
     found = []
     for kind in ("cell_rise", "cell_fall"):
         for table in timing.find(kind):
-            rows, indices, variables = table_values(library, table)
-            if len(indices) != 2 or "capacitance" not in variables[1]:
-                raise ValueError(f"delay table {table.args} is not transition by load")
+            rows, indices = delay_table(library, table)
             for i, row in enumerate(rows):
                 if indices[0][i] <= TRANSITION_LIMIT_PS:
-                    found.append(interpolate(list(zip(indices[1], row)), load))
+                    found.append(interpolate(list(zip(indices[1], row)), pin_load(pin, kind, load)))
     return max(found) if found else None
+
+
+def bracket(axis, at):
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    low = max(0, min(len(axis) - 2, sum(1 for value in axis if value <= at) - 1))
+    return low, low + 1, (at - axis[low]) / (axis[low + 1] - axis[low])
+
+
+def table_at(rows, indices, transition, load):
+    # Bilinear, and linear beyond the last index, as a timer reads it
+    i0, i1, across = bracket(indices[0], transition)
+    j0, j1, along = bracket(indices[1], load)
+    first = rows[i0][j0] + (rows[i0][j1] - rows[i0][j0]) * along
+    second = rows[i1][j0] + (rows[i1][j1] - rows[i1][j0]) * along
+    return first + (second - first) * across
 
 
 # -------------------------------------------------------------------------
@@ -457,6 +492,181 @@ def port_delays(commands, kind, ports):
                 if fnmatch.fnmatchcase(port, pattern.replace("[", "[[]")):
                     delays[port] = figure
     return delays
+
+
+def output_loads(commands, ports):
+    # {output: fF} of set_load, the last command winning
+    loads = {}
+    outputs = [name for name, direction in ports.items() if direction == "output"]
+    for _, text in commands:
+        match = re.fullmatch(r"set_load (\S+) (\[.*\])", text)
+        if not match:
+            continue
+        figure = float(match.group(1))
+        target = match.group(2)
+        if target == "[all_outputs]":
+            loads.update({name: figure for name in outputs})
+        for names in re.findall(r"\[get_ports \{([^}]*)\}\]", target):
+            for pattern in names.split():
+                loads.update({name: figure for name in outputs
+                              if fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))})
+    return loads
+
+
+# -------------------------------------------------------------------------
+#  Sign-off arrivals
+# -------------------------------------------------------------------------
+
+
+def read_arrivals(path):
+    corner = None
+    rows = {}
+    header = None
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            line = line.rstrip("\n")
+            if line.startswith("#"):
+                match = re.search(r"\bat (\w+) from", line)
+                corner = match.group(1) if match and corner is None else corner
+                continue
+            fields = line.split("\t")
+            if header is None:
+                if fields != ARRIVAL_COLUMNS:
+                    raise ValueError(f"{path}:{number}: columns are not {' '.join(ARRIVAL_COLUMNS)}")
+                header = fields
+                continue
+            if len(fields) != len(header):
+                raise ValueError(f"{path}:{number}: {len(fields)} fields, not {len(header)}")
+            row = dict(zip(header, fields))
+            try:
+                for key in header[2:]:
+                    row[key] = float(row[key])
+            except ValueError:
+                raise ValueError(f"{path}:{number}: unreadable figure") from None
+            if row["port"] in rows:
+                raise ValueError(f"{path}:{number}: {row['port']} listed twice")
+            rows[row["port"]] = row
+    if corner is None or not rows:
+        raise ValueError(f"{path}: no corner line or no rows")
+    return corner, rows
+
+
+def check_clock_transition(report, commands, clocks):
+    # The arrival table gives the clock slew of the sign-off session, which
+    # comes from the same driving cell as the hand-off SDC's.
+    drivers = [text for _, text in commands if text.startswith("set_driving_cell")
+               and ("[all_inputs]" in text or all(clock in text for clock in clocks))]
+    fixed = [text for _, text in commands if text.startswith(("set_input_transition", "set_clock_transition"))]
+    report.check(bool(drivers) and not fixed, "hand-off SDC gives the clock pins a driving cell and no fixed transition",
+                 fixed[0] if fixed else drivers[0] if drivers else "no set_driving_cell on the clock ports")
+
+
+def check_clock_to_output(report, library, pins, ports, arrivals, loads, corner, side):
+    # The model keeps early times in the groups with an sdf_cond
+    outputs = sorted(name for name, direction in ports.items() if direction == "output")
+    missing = [f"{name} is in the arrivals but no output of the netlist" for name in sorted(set(arrivals) - set(outputs))]
+    results = []
+    for name in outputs:
+        row = arrivals.get(name)
+        pin = pins.get(name)
+        if row is None or pin is None or name not in loads:
+            missing.append(f"{name}: no " + ("arrival" if row is None else "Liberty pin" if pin is None else "SDC load"))
+            continue
+        groups = [timing for timing in arcs(pin, "rising_edge") if timing.attrs.get("related_pin") == row["clock"]
+                  and ("sdf_cond" in timing.attrs) == (side == "early")]
+        if len(groups) != 1:
+            missing.append(f"{name}: {len(groups)} {side} rising_edge groups of {row['clock']}")
+            continue
+        for kind in ("cell_rise", "cell_fall"):
+            tables = groups[0].find(kind)
+            if len(tables) != 1:
+                missing.append(f"{name}: {len(tables)} {side} {kind} tables")
+                continue
+            try:
+                rows, indices = delay_table(library, tables[0])
+            except (ValueError, KeyError, IndexError) as error:
+                missing.append(f"{name}: {side} {kind} unread ({error})")
+                continue
+            load = pin_load(pin, kind, loads[name])
+            model = table_at(rows, indices, row[f"clock_slew_{side}"], load)
+            arrival = row[f"{side}_{kind.split('_')[1]}"] - row[f"clock_{side}"]
+            tolerance = max(ARRIVAL_TOLERANCE_PS, ARRIVAL_TOLERANCE_SHARE * abs(arrival))
+            results.append((abs(model - arrival) > tolerance, abs(model - arrival), model - arrival,
+                            name, kind, model, arrival, row[f"{side}_{kind.split('_')[1]}"], row[f"clock_{side}"]))
+    wrong = sorted((result for result in results if result[0]), key=lambda result: -result[1])
+    for _, _, difference, name, kind, model, arrival, total, clock in wrong[:5]:
+        report.note(f"{name} {kind}: model {model:.1f} ps, sign-off {arrival:.1f} ps "
+                    f"({total:.1f} at the port less {clock:.1f} at the clock pin), {difference:+.1f} ps")
+    for text in missing[:5]:
+        report.note(text)
+    largest = max(results, key=lambda result: result[1]) if results else None
+    detail = f"{len(results)} arcs of {len(outputs)} outputs"
+    if wrong:
+        detail = f"{len(wrong)} of {detail} differ by more than {ARRIVAL_TOLERANCE_PS:.0f} ps or " \
+                 f"{ARRIVAL_TOLERANCE_SHARE:.0%}"
+    elif largest:
+        detail += f", largest difference {largest[2]:+.2f} ps at {largest[3]} {largest[4]}"
+    if missing:
+        detail += f", {len(missing)} missing or unread"
+    report.check(bool(results) and not wrong and not missing,
+                 f"{corner} Liberty clock-to-output is the {side} derated sign-off arrival", detail)
+
+
+# -------------------------------------------------------------------------
+#  Reference views
+# -------------------------------------------------------------------------
+
+
+def read_pin_rows(path):
+    with open(path) as table:
+        lines = [line.rstrip("\n") for line in table if not line.startswith("#")]
+    if not lines:
+        raise ValueError(f"{path}: no header")
+    header = lines[0].split("\t")
+    rows = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise ValueError(f"{path}: row '{line[:40]}' has {len(fields)} fields, not {len(header)}")
+        row = dict(zip(header, fields))
+        for key in header:
+            if key.endswith("_um"):
+                row[key] = round(float(row[key]), 4)
+        rows.append(row)
+    return header, rows
+
+
+def check_reference_pins(report, path, reference_path):
+    header, rows = read_pin_rows(path)
+    reference_header, reference_rows = read_pin_rows(reference_path)
+    report.check(header == reference_header, "pin order columns are the reference's", " ".join(header))
+    differ = [index for index, (row, reference) in enumerate(zip(rows, reference_rows)) if row != reference]
+    for index in differ[:5]:
+        report.note(f"row {index + 1}: {' '.join(str(value) for value in rows[index].values())}, "
+                    f"reference {' '.join(str(value) for value in reference_rows[index].values())}")
+    report.check(len(rows) == len(reference_rows) and not differ, "pin order rows are the reference's, in order",
+                 f"{len(rows)} rows against {len(reference_rows)}" + (f", {len(differ)} differ" if differ else ""))
+
+
+def check_reference_lef(report, lef, reference):
+    names = list(lef["pins"])
+    reference_names = list(reference["pins"])
+    report.check(names == reference_names, "LEF pin names and order are the reference's",
+                 f"{len(names)} against {len(reference_names)}"
+                 + (f", only here {sorted(set(names) - set(reference_names))[:5]}" if set(names) - set(reference_names) else "")
+                 + (f", only in the reference {sorted(set(reference_names) - set(names))[:5]}"
+                    if set(reference_names) - set(names) else ""))
+
+    def outline(pin):
+        return (pin["direction"], pin["use"],
+                sorted((layer, tuple(round(value, 4) for value in rect)) for layer, rect in pin["shapes"]))
+
+    differ = [name for name in names if name in reference["pins"]
+              and outline(lef["pins"][name]) != outline(reference["pins"][name])]
+    for name in differ[:5]:
+        report.note(f"{name}: {outline(lef['pins'][name])[2][:2]}, reference {outline(reference['pins'][name])[2][:2]}")
+    report.check(not differ, "LEF pin directions, uses, layers and shapes are the reference's",
+                 f"{len(differ)} differ, first {differ[:3]}" if differ else f"{len(names)} pins")
 
 
 # -------------------------------------------------------------------------
@@ -651,16 +861,6 @@ def check_budgets(report, library, pins, limits, sdc_commands, ports):
         insertion[name] = (min(earliest), max(latest))
         report.note(f"{name} insertion delay in the model {insertion[name][0]:.1f} to {insertion[name][1]:.1f} ps")
 
-    late_derate = None
-    for _, text in sdc_commands:
-        match = re.fullmatch(r"set_timing_derate -late (\S+) -cell_delay", text)
-        if match:
-            late_derate = float(match.group(1))
-    if late_derate is None:
-        report.check(False, "late cell derate in the hand-off SDC")
-        return
-    report.note(f"clock-to-output taken with the late cell derate {late_derate}")
-
     input_delays = port_delays(sdc_commands, "set_input_delay", ports)
     output_delays = port_delays(sdc_commands, "set_output_delay", ports)
     covered = set()
@@ -706,8 +906,8 @@ def check_budgets(report, library, pins, limits, sdc_commands, ports):
                         figure = setup
                     else:
                         # Captured outside at the model's earliest insertion
-                        # delay. The model's clock-to-output carries no derate.
-                        delay = worst_delay(library, timing, load) * late_derate
+                        # delay
+                        delay = worst_delay(library, pin, timing, load)
                         margin = period + early - uncertainty - budget - delay
                         figure = delay
                     margins.append((margin, name, clock, figure))
@@ -854,6 +1054,10 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--signoff", help="sign-off configuration, for the allowed unread inputs")
     parser.add_argument("--flow-config", help="flow settings, for the black-box macro pattern")
+    parser.add_argument("--arrivals-slow", required=True, help="sign-off output arrivals at SS")
+    parser.add_argument("--arrivals-fast", required=True, help="sign-off output arrivals at FF")
+    parser.add_argument("--reference-pins", help="pin order of a reference set of views")
+    parser.add_argument("--reference-lef", help="LEF abstract of a reference set of views")
     args = parser.parse_args()
 
     report = Report()
@@ -875,6 +1079,13 @@ def main():
         print(f"== pin order {args.pins}")
         check_pin_order(report, args.pins, lef)
 
+        if args.reference_pins or args.reference_lef:
+            print(f"== reference views {args.reference_pins} {args.reference_lef}")
+            if args.reference_pins:
+                check_reference_pins(report, args.pins, args.reference_pins)
+            if args.reference_lef:
+                check_reference_lef(report, lef, read_lef(args.reference_lef))
+
         print(f"== Liberty against netlist {args.netlist}")
         held = sdc_port_sets([c for c in sdc_commands if c[1].startswith("set_case_analysis")], "set_case_analysis")
         unread = read_allowed_unread(args.signoff)
@@ -883,8 +1094,19 @@ def main():
                     f"no hold on {', '.join(sorted(no_hold))} (false path)")
         slow, _, slow_pins = check_liberty(report, args.liberty_slow, "SS", ports, l_area)
         check_arcs(report, slow_pins, "SS", held, unread, no_hold)
-        _, _, fast_pins = check_liberty(report, args.liberty_fast, "FF", ports, l_area)
+        fast, _, fast_pins = check_liberty(report, args.liberty_fast, "FF", ports, l_area)
         check_arcs(report, fast_pins, "FF", held, unread, no_hold)
+
+        print("== clock-to-output against the sign-off arrivals")
+        loads = output_loads(sdc_commands, ports)
+        clocks = sorted(entry["name"] for entry in limits.get("timing", {}).get("clock", []))
+        check_clock_transition(report, sdc_commands, clocks)
+        for path, corner, library, pins in ((args.arrivals_slow, "SS", slow, slow_pins),
+                                            (args.arrivals_fast, "FF", fast, fast_pins)):
+            found, arrivals = read_arrivals(path)
+            report.check(found == corner, f"{path} is of {corner}", f"written at {found}")
+            for side in ("late", "early"):
+                check_clock_to_output(report, library, pins, ports, arrivals, loads, corner, side)
 
         print(f"== port budgets of mode {MODE} in the SS Liberty, tables up to {TRANSITION_LIMIT_PS:.0f} ps")
         check_budgets(report, slow, slow_pins, limits, sdc_commands, ports)
