@@ -4,7 +4,7 @@
 
 # Included by the top Makefile, which runs from the repository root.
 
-SCAN_DIR     := build/scan
+SCAN_DIR     ?= build/scan
 SCAN_RESULTS := $(or $(FLOW_RESULTS),build/flow/results/asap7/trs_tracker/base)
 SCAN_ODB     ?= $(SCAN_RESULTS)/3_place.odb
 NETLIST      ?= $(SCAN_DIR)/$(basename $(notdir $(SCAN_ODB))).v

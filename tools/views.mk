@@ -7,18 +7,20 @@
 # The views are made from the routed database of the flow and its own
 # extraction, so that they exist before the sign-off run compares them.
 # ASAP7 has one set of extraction rules, so both corners read the same
-# parasitics. Another database serves while that one is built:
+# parasitics. Another database serves while that one is built, and a
+# second set of views, such as an ECO's, goes to a folder of its own:
 #   make views VIEWS_RESULTS=build/views_dev/base
+#   make views VIEWS_RESULTS=build/eco/base VIEWS_DIR=build/views_eco
 
 VIEWS_RESULTS    ?= $(FLOW_RESULTS)
 VIEWS_SPEF_SS    ?= $(VIEWS_RESULTS)/6_final.spef
 VIEWS_SPEF_FF    ?= $(VIEWS_RESULTS)/6_final.spef
 VIEWS_TOOL       ?= laypnr
 VIEWS_THREADS    ?= 4
-VIEWS_DIR        := build/views
-VIEWS_COMMITTED  := views
+VIEWS_DIR        ?= build/views
+VIEWS_COMMITTED  ?= views
 VIEWS_DESIGN     := trs_tracker
-VIEWS_DB         := $(VIEWS_RESULTS)/6_final.odb
+VIEWS_DB         ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SDC        := $(wildcard constraints/*.sdc)
 
 # Text views, committed in views/ by make views-update
@@ -29,12 +31,19 @@ VIEWS_BUILT := $(addprefix $(VIEWS_DIR)/,$(VIEWS_DESIGN).gds $(VIEWS_DESIGN).v \
   $(VIEWS_DESIGN)_SS.spef $(VIEWS_DESIGN)_FF.spef setup_kit.sh)
 
 # Views that check-views holds to the database
-VIEWS_CHECK_LEF ?= $(VIEWS_COMMITTED)/$(VIEWS_DESIGN).lef
-VIEWS_CHECK_DIR ?= $(VIEWS_COMMITTED)
+VIEWS_CHECK_DIR    ?= $(VIEWS_COMMITTED)
+VIEWS_CHECK_LEF    ?= $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN).lef
+VIEWS_CHECK_LIB_SS ?= $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_SS.lib
+VIEWS_CHECK_LIB_FF ?= $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_FF.lib
 
-VIEWS_INPUTS := $(VIEWS_DIR)/inputs.txt
+# Views whose pin order and abstract pins the checked ones must keep, as an
+# ECO keeps those of the release (VIEWS_REFERENCE_DIR=views)
+VIEWS_REFERENCE_DIR ?=
 
-.PHONY: views views-update check-views views-inputs
+VIEWS_INPUTS   := $(VIEWS_DIR)/inputs.txt
+VIEWS_ARRIVALS := $(VIEWS_DIR)/arrivals_SS.tsv $(VIEWS_DIR)/arrivals_FF.tsv
+
+.PHONY: views views-update check-views views-inputs views-arrivals check-views-no-derate
 
 # -------------------------------------------------------------------------
 #  All views
@@ -108,6 +117,21 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN)_SS.lib $(VIEWS_DIR)/$(VIEWS_DESIGN)_FF.lib: $(VIEWS
 	mv $@.new $@
 
 # -------------------------------------------------------------------------
+#  Sign-off arrivals at the outputs, one session a corner
+# -------------------------------------------------------------------------
+
+views-arrivals: $(VIEWS_ARRIVALS)
+
+$(VIEWS_ARRIVALS): $(VIEWS_DIR)/arrivals_%.tsv: \
+    $(VIEWS_INPUTS) $(VIEWS_DIR)/libraries_%.txt $(VIEWS_SDC) scripts/views_arrivals.tcl
+	VIEWS_CORNER=$* VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF_$*) \
+	  VIEWS_LIBS=$(VIEWS_DIR)/libraries_$*.txt VIEWS_SDC=constraints/func.sdc VIEWS_ARRIVALS=$@.new \
+	  $(VIEWS_TOOL) -threads $(VIEWS_THREADS) -exit scripts/views_arrivals.tcl \
+	  > $(VIEWS_DIR)/arrivals_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/arrivals_$*.log; exit 1; }
+	grep -h '^Arrivals' $(VIEWS_DIR)/arrivals_$*.log
+	mv $@.new $@
+
+# -------------------------------------------------------------------------
 #  SDC of each mode
 # -------------------------------------------------------------------------
 
@@ -161,11 +185,28 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN)_moved_pin.lef: $(VIEWS_COMMITTED)/$(VIEWS_DESIGN).l
 	! cmp -s $< $@.new || { echo "check-views: tests/cases/views_moved_pin.sed changed nothing in $<"; exit 1; }
 	mv $@.new $@
 
-check-views: $(VIEWS_CHECK_LEF) $(VIEWS_BUILT) scripts/check_views.py
-	python3 scripts/check_views.py --def $(VIEWS_RESULTS)/6_final.def --netlist $(VIEWS_DIR)/$(VIEWS_DESIGN).v \
-	  --lef $(VIEWS_CHECK_LEF) --pins $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_pins.tsv \
-	  --liberty-slow $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_SS.lib --liberty-fast $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_FF.lib \
-	  --sdc $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_func.sdc --sdc-other $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_shift.sdc \
-	  --spef $(VIEWS_DIR)/$(VIEWS_DESIGN)_SS.spef $(VIEWS_DIR)/$(VIEWS_DESIGN)_FF.spef \
-	  --gds $(VIEWS_DIR)/$(VIEWS_DESIGN).gds --limits signoff/trs_tracker.limits.toml \
-	  --signoff signoff/trs_tracker.toml --flow-config flow/config.mk
+VIEWS_CHECK_ARGUMENTS = --def $(VIEWS_RESULTS)/6_final.def --netlist $(VIEWS_DIR)/$(VIEWS_DESIGN).v \
+  --lef $(VIEWS_CHECK_LEF) --pins $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_pins.tsv \
+  --liberty-slow $(VIEWS_CHECK_LIB_SS) --liberty-fast $(VIEWS_CHECK_LIB_FF) \
+  --sdc $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_func.sdc --sdc-other $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_shift.sdc \
+  --spef $(VIEWS_DIR)/$(VIEWS_DESIGN)_SS.spef $(VIEWS_DIR)/$(VIEWS_DESIGN)_FF.spef \
+  --gds $(VIEWS_DIR)/$(VIEWS_DESIGN).gds --limits signoff/trs_tracker.limits.toml \
+  --signoff signoff/trs_tracker.toml --flow-config flow/config.mk \
+  --arrivals-slow $(VIEWS_DIR)/arrivals_SS.tsv --arrivals-fast $(VIEWS_DIR)/arrivals_FF.tsv \
+  $(if $(VIEWS_REFERENCE_DIR),--reference-pins $(VIEWS_REFERENCE_DIR)/$(VIEWS_DESIGN)_pins.tsv \
+    --reference-lef $(VIEWS_REFERENCE_DIR)/$(VIEWS_DESIGN).lef)
+
+check-views: $(VIEWS_CHECK_LEF) $(VIEWS_BUILT) $(VIEWS_ARRIVALS) scripts/check_views.py
+	python3 scripts/check_views.py $(VIEWS_CHECK_ARGUMENTS)
+
+# Bad case: the release 1.0 models, written without the derate in their
+# clock-to-output arcs. The check must fail on exactly those arcs.
+check-views-no-derate: VIEWS_CHECK_LIB_SS = tests/cases/views_no_derate_SS.lib
+check-views-no-derate: VIEWS_CHECK_LIB_FF = tests/cases/views_no_derate_FF.lib
+check-views-no-derate: $(VIEWS_CHECK_LEF) $(VIEWS_BUILT) $(VIEWS_ARRIVALS) scripts/check_views.py
+	! python3 scripts/check_views.py $(VIEWS_CHECK_ARGUMENTS) > $(VIEWS_DIR)/check_no_derate.log
+	grep '^FAIL' $(VIEWS_DIR)/check_no_derate.log
+	! grep '^FAIL' $(VIEWS_DIR)/check_no_derate.log | grep -v 'Liberty clock-to-output is the'
+	grep -q '^FAIL  SS Liberty clock-to-output is the late' $(VIEWS_DIR)/check_no_derate.log
+	grep -q '^FAIL  FF Liberty clock-to-output is the early' $(VIEWS_DIR)/check_no_derate.log
+	@echo "check-views-no-derate: the check fails on the models without the derate, see $(VIEWS_DIR)/check_no_derate.log"
