@@ -92,10 +92,14 @@ Timing through the SRAMs in the Liberty models rests on the macros'
 typical-only views with 10% derate each way and is an estimate. The
 models are written one corner a session from constraints without a
 driving cell, so no arc holds the delay of a port driver. The setup and
-hold arcs carry the block's 5% on-chip variation derate, but the
-clock-to-output arcs come without it from the model writer (947 ps
-against 995 ps derated on ``hrdata[14]`` in a trial on an earlier
-netlist), so chip timing must derate those arcs itself. The SPEF views
+hold arcs carry the block's 5% on-chip variation derate. The model writer
+leaves the derate out of the clock-to-output arcs, so their tables are
+scaled after writing by the derated over the plain arrival of each
+output, late at SS and early at FF. ``make check-views`` holds every
+output's clock-to-output arc to the derated sign-off arrival within
+2 ps or 1%, and ``make check-views-no-derate`` shows that it fails on
+the models without the derate. The clock insertion arcs carry no
+derate. The SPEF views
 are the flow's own extraction of the routed block, one file for each
 corner from the kit's single set of extraction rules.
 
