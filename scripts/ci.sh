@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 steps=(
   bench
+  eco-bench
   synth
   check-withdrawn
   flow-check

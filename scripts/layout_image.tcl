@@ -3,8 +3,8 @@
 # =========================================================================
 
 # Run as: QT_QPA_PLATFORM=offscreen openroad -exit layout_image.tcl, with
-# DEF_FILE, LEF_FILES and IMAGE_FILE set, and IMAGE_WIRES=1 for the routed
-# block. The picture is drawn once the window is up, so the drawing sits
+# DEF_FILE, LEF_FILES and IMAGE_FILE set, IMAGE_WIRES=1 for the wires of
+# the routed block, or IMAGE_MARK for cells to highlight without wires. The picture is drawn once the window is up, so the drawing sits
 # in a procedure that gui::show runs.
 
 foreach lef $::env(LEF_FILES) {
@@ -53,6 +53,18 @@ proc draw_layout {} {
     foreach layer {M2 M3 M4 M5 M6 M7} {
       gui::set_display_controls "Layers/$layer" visible true
     }
+
+    gui::fit
+    save_image -width 640 $::env(IMAGE_FILE)
+    return
+  }
+
+  # Cells of an ECO, named by IMAGE_MARK patterns, in one colour alone
+  if {[info exists ::env(IMAGE_MARK)]} {
+    foreach pattern $::env(IMAGE_MARK) {
+      select -type Inst -name $pattern -highlight 3
+    }
+    gui::clear_selections
     gui::fit
     save_image -width 640 $::env(IMAGE_FILE)
     return

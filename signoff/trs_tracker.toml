@@ -106,6 +106,12 @@ modes  = ["func"]
 reason = "the core reset pin is asynchronous and reaches only its two-stage synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "in shift the core reset pin still reaches only its synchronizer, and the chains set the reset register"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.commit_req", "u_regs.commit_ack", "u_regs.status_req", "u_regs.status_ack"]
 reason = "four-phase request and acknowledge of the configuration and status exchanges"
