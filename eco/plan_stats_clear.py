@@ -503,12 +503,19 @@ def plan(netlist, places, chains_path):
     chains = read_chains(chains_path)
     core_new = [stats_clear] + hold + tag_cleared + snapshot_new
     fab_new = [clear_flag] + copy_new
-    core_chains = [chain for chain, info in chains.items() if info["domain"] == "core_clk"]
-    fab_chains = [chain for chain, info in chains.items() if info["domain"] == "fab_clk"]
-    core_chain = min(core_chains, key=lambda chain: (math.dist(places[unescaped(chains[chain]["rows"][-1][4])],
-                                                               anchor), chain))
-    fab_chain = fab_chains[0]
-    for chain, new in ((core_chain, core_new), (fab_chain, fab_new)):
+    # Each new register goes to the end of the shortest chain of its clock,
+    # the nearest of equal ones, so that the chains stay balanced
+    appended = collections.OrderedDict()
+    for domain, new in (("core_clk", core_new), ("fab_clk", fab_new)):
+        lengths = {chain: info["length"] for chain, info in chains.items() if info["domain"] == domain}
+        for name in new:
+            shortest = min(lengths.values())
+            chain = min((chain for chain, length in lengths.items() if length == shortest),
+                        key=lambda chain: (math.dist(places[chains[chain]["rows"][-1][4]], anchor), chain))
+            appended.setdefault(chain, []).append(name)
+            lengths[chain] += 1
+    core_chain = ",".join(str(chain) for chain in appended if chains[chain]["domain"] == "core_clk")
+    for chain, new in appended.items():
         port = f"scan_out[{chain}]"
         buffer = port_buffer(netlist, port, "out")
         edit.note(f"Chain {chain}: {len(new)} registers after the last one")
