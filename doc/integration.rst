@@ -211,10 +211,14 @@ outside the block, as a maximum; the minimum is 0 for every port.
      - fab_clk
      - 1,100
      - 1,100
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - core_clk
      - 400
-     - 4,000
+     - static
+   * - ``scan_en``
+     - core_clk
+     - 400
+     - 350
    * - ``scan_in``, ``scan_out``
      - clock of the chain
      - 40% of the period
@@ -324,8 +328,11 @@ Chains    Clock     Flops   ``scan_out`` inverted
 The layout flow writes the order and polarity of every flop in
 ``scan_chains.tsv`` beside the routed database. The rules for test are:
 
-- Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at
-  100 MHz. ``test_mode`` is static during a test.
+- Shift runs with ``test_mode`` high and both clocks at 100 MHz.
+  ``test_mode`` is static during a test. ``scan_en`` switches between
+  shift and capture within 350 ps of the ``core_clk`` edge, and sign-off
+  times that switching at every corner. Its paths into the ``fab_clk``
+  registers cross the clocks and take the 1 ns bound.
 - ``scan_en`` drives the test enable of every clock gate, so shift clocks
   every flop.
 - In ``test_mode`` every macro's ``ce_in`` is held low. The memories are
@@ -358,3 +365,31 @@ The hand-off has these limits:
 - The two handshake synchronizers into ``core_clk`` have three stages,
   and their mean time between failures is an estimate from library
   timing (specification, section 6.6).
+
+11 Changes in release 1.1
+=========================
+
+Release 1.1 is an ECO of the routed 1.0 block that adds the statistics
+clear (specification 6.7). ``make eco-views`` builds its views into
+``build/eco/views/`` from the ECO database, and ``views/eco/`` keeps the
+text views, while ``views/`` keeps those of 1.0. The table gives what
+changed between the two sets.
+
+===================  ======================================================
+View                 Change from 1.0 to 1.1
+===================  ======================================================
+LEF abstract         pins, pin order, size and ``OVERLAP`` unchanged;
+                     ``make eco-check-views`` holds the pins and their
+                     order to the 1.0 abstract; obstructions follow the
+                     new wiring
+Liberty, SS and FF   new arcs of the ECO logic inside the block; the
+                     ``hrdata[11:8]`` clock-to-output arcs now pass the
+                     read of ``TAG_CLEARED``; the clock-to-output arcs
+                     carry the 5% derate in both releases' rebuilt views
+SDC                  unchanged except for the ``scan_en`` shift budget,
+                     which both releases share
+netlist, SPEF, GDS   366 cells added, none of 1.0 moved or removed
+scan chains          chains 0 to 5 hold 1,425 flops, chains 6 to 14
+                     hold 1,424 and chain 15 holds 255;
+                     ``scan_chains.tsv`` of the ECO gives the order
+===================  ======================================================

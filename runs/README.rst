@@ -30,6 +30,7 @@ Date        Netlist       Stage       WNS      TNS      Hold    Overflow  DRC   
 2026-12-24  b921d388c0b7  6_final     +41.7    0        +10.1   0         0      16,080
 2026-12-24  465ac621a601  3_place     -448.1   -9.27    --      --        --     --
 2026-12-24  465ac621a601  6_final     +30.6    0        +10.1   0         0      16,379
+2026-12-24  28962d80562b  eco final   +30.5    0        +10.1   0         0      --
 ==========  ============  ==========  =======  =======  ======  ========  =====  ========
 
 The records beside this file give cause and fix of the runs that changed
@@ -43,3 +44,5 @@ synchronizer stages; the record of the sign-off after the gap fix gives
 its whole run (+44.8 ps setup, +9.8 ps hold), and the placed-timing
 record explains the placed misses. The release 1.0 record gives the
 runs made on the release commit and their comparison with the README.
+The ECO record gives the 1.1 edit of the routed 1.0 block (netlist
+``28962d80562b``), its goals and its timing against 1.0.

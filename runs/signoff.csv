@@ -15,7 +15,7 @@ trs_tracker,hold_slack_ns,0.009844
 trs_tracker,max_delays_ns,1
 trs_tracker,period_ns,1
 trs_tracker,power_mw,117.6
-trs_tracker,setup_slack_ns,0.044808
+trs_tracker,setup_slack_ns,0.023799
 trs_tracker,synth_cells,80907
 trs_tracker,timed_endpoints,92804
 trs_tracker,wire_length_um,692991

@@ -1,0 +1,107 @@
+.. =========================================================================
+..  2026-12-24_eco_1_1.rst              statistics clear ECO of release 1.1
+.. =========================================================================
+
+Statistics clear ECO
+====================
+
+The statistics clear of specification 6.7 was made as an edit of the
+routed 1.0 database (netlist ``465ac621a601``) at commit ``6d0aede``.
+``eco/plan_stats_clear.py`` finds the edit on the routed 1.0 netlist,
+``eco/stats_clear.tcl`` applies it, places the new cells with every 1.0
+cell locked, routes the nets whose pins changed and puts the fill back,
+and the flow's last stage then extracts the block, mends hold and
+writes the GDS. The patched RTL, synthesized by the same script, gave
+netlist ``17d0af06812d``, against which equivalence proves the ECO
+netlist ``28962d80562b``.
+
+Edit
+----
+
+The table gives the edit against the goals of the ECO configuration,
+from its sign-off ``frozen`` check.
+
+=====================  =======  ======  =====================================
+Figure                 Goal     Result  Content
+=====================  =======  ======  =====================================
+cells added            400      366     16 scan flops, 1 clock gate, 240 AND
+                                        gates before counted bits, 18 OR
+                                        gates on clock gate enables, 24
+                                        clear buffers, 45 control and read
+                                        gates, 22 buffers of the flow's last
+                                        repair
+cells moved            0        0
+cells removed          0        0
+cells resized          none     0
+nets rerouted          1,500    707     655 nets with changed pins, and the
+                                        repair's and router's own
+=====================  =======  ======  =====================================
+
+The first trial placed each new gate at the mean of all cells it joins.
+An OR gate in front of a clock gate then sat halfway to its clear
+buffer, and the enable of ``clockgate$_277`` kept +27.5 ps at SS against
++44.8 ps before. Gates in front of a register or clock gate now start on
+that cell, and clear buffers at the mean of the cells they serve, which
+gave back the whole margin. The first trial also put all 11 core flops
+at the end of chain 4, which the floorplan check refused as unbalanced;
+each new flop now ends the shortest chain of its clock (chains 0 to 5
+and 10 to 14 grow by one, chain 15 by five).
+
+Timing
+------
+
+The table compares sign-off timing of the 1.0 database, under the same
+constraints, with that of the ECO database.
+
+=====================  ===========  ===========  ===========================
+Check                  1.0          ECO          Worst path after the ECO
+=====================  ===========  ===========  ===========================
+setup, func, SS        +44.8 ps     +44.8 ps     ``g_lane[3]`` filter stage
+                                                 3 to stage 4, untouched
+setup, shift, SS       +23.8 ps     +21.3 ps     ``scan_en`` to
+                                                 ``u_regs.status_copy[86]``
+hold, FF               +9.8 ps      +9.8 ps      ``g_lane[2]`` tap delay,
+                                                 untouched
+=====================  ===========  ===========  ===========================
+
+The one touched path that lost margin is ``scan_en`` into the fabric
+registers in shift. The new fabric flops add five test-enable loads to
+the nets that reach ``status_copy``, and that crossing path lost 2.5 ps.
+At global route every path through a new cell met, the least being the
+enable of ``eco_tag_cleared_gate`` at +52.1 ps. The flow's last stage,
+whose own constraints time the scan paths at 1 GHz, read -3.7 ps setup
+and -7.1 ps hold at FF on the new scan connections between chain ends,
+added 22 buffers and read +30.5 ps and +10.1 ps after them. The router
+left no violation.
+
+Sign-off lines
+--------------
+
+The ECO configuration ran ``--only crossings,equiv,frozen,slack``
+(out folder ``eco_t4``)::
+
+    PASS  frozen       5 of 5 items passed, 263 s
+    PASS  equiv        6 of 6 items passed, 457 s
+    PASS  slack        36 of 36 items passed, 476 s
+    PASS  crossings    9 of 9 items passed, 547 s
+
+The bench of the patched copy ran ``--only bench`` and passed 16 of 16
+items, all twelve runs, and failed on the 1.0 RTL in six runs (the clear
+word committed a configuration, the counters kept their counts). The
+mutants check of the ECO configuration caught 29 of 30 and 19 of 20,
+with no survivor in the new logic; 10 of 11 hand mutants of the clear
+logic were caught, and the survivor (a spurious ``cfg_apply`` pulse on
+a clear) changes no port. The project's checks of the ECO layout passed:
+floorplan check of the routed DEF, four-state check of the patched RTL,
+scan shift through all 16 chains (21,621 flops, 1,489 shift cycles) and
+the view check with the release's pin order and abstract pins (68 of 68).
+
+Not run
+-------
+
+The whole sign-off run of the ECO configuration (with ``rtl``, gate
+simulation, DRC, LVS, power, drop, rebuilt views and the moved-cell
+fault), its release run and ``make signoff`` from a clean checkout were
+not run. The layout picture ``doc/layout_eco.png`` shows the new cells
+of the edit, without the 22 buffers of the last repair, whose names do
+not mark them as new.
