@@ -1,6 +1,6 @@
 diff -ruN a/tb/trk_tb.sv b/tb/trk_tb.sv
---- a/tb/trk_tb.sv	2026-12-24 08:23:07.541574993 +0000
-+++ b/tb/trk_tb.sv	2026-12-24 10:17:51.846002308 +0000
+--- a/tb/trk_tb.sv
++++ b/tb/trk_tb.sv
 @@ -140,6 +140,7 @@
        bench.rpt_delay_spread = rpt_delay_spread;
        bench.rpt_first        = rpt_first;
@@ -17,37 +17,9 @@ diff -ruN a/tb/trk_tb.sv b/tb/trk_tb.sv
        bench.core_falling();
        prof_valid <= bench.prof_valid;
        prof_data  <= bench.prof_data;
-@@ -223,3 +225,27 @@
-   end
- 
- endmodule
-+
-+// =========================================================================
-+//  Clear probe
-+// =========================================================================
-+
-+// The cycle of a statistics clear is not visible at the ports. Where the
-+// register slave stands as a module of its own, this probe passes its clear
-+// pulse to the bench, which places the count windows by it. A flat netlist
-+// has no such module, and the bench then times each clear from the ports.
-+module trk_tb_clear_probe (
-+  input logic stats_clear
-+);
-+
-+  initial
-+    trk_tb_env_pkg::clear_probe_present = 1'b1;
-+
-+  always_comb
-+    trk_tb_env_pkg::clear_probe_level = stats_clear;
-+
-+endmodule
-+
-+bind trk_regs trk_tb_clear_probe u_clear_probe (
-+  .stats_clear (stats_clear)
-+);
 diff -ruN a/tb/trk_tb_env_pkg.sv b/tb/trk_tb_env_pkg.sv
---- a/tb/trk_tb_env_pkg.sv	2026-12-24 08:23:07.541574993 +0000
-+++ b/tb/trk_tb_env_pkg.sv	2026-12-24 10:42:34.587612921 +0000
+--- a/tb/trk_tb_env_pkg.sv
++++ b/tb/trk_tb_env_pkg.sv
 @@ -33,6 +33,23 @@
    localparam int REPORT_FIFO    = 4;
    localparam int CAND_FIFO      = 32;
