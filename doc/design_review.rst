@@ -164,7 +164,7 @@ fix and the test that covers it.
        first, sends a spacer clear while the next tag is 0 or equals
        ``TAG_CLEARED``, and checks ``TAG_WRITTEN`` after the write
        (interface 2.2). No gate is added.
-     - ``test=reset_fab``, ``test=regs``
+     - ``test=regs``, ``test=reset_commit``
    * - C2
      - The 16 new registers were to stay outside the scan chains, so
        their state in capture was arbitrary, and the clear flag could
@@ -190,7 +190,7 @@ fix and the test that covers it.
      - The procedure ends at a copy with ``CONFIGURED`` 0 after a
        commit, where the counters count from the core reset
        (interface 2.2, step 5).
-     - ``test=reset_core``
+     - ``test=reset_commit``
    * - C5
      - The monitors were still specified from the core reset only, and
        the window of a latency that spans a clear was not given.
@@ -198,7 +198,8 @@ fix and the test that covers it.
      - Monitors count from the core reset or the last clear, and a
        latency counts in the window of the cycle in which its monitor
        register updates (6.4).
-     - ``test=regs``
+     - ``test=workload``; the cycle of a monitor update is not seen at
+       the ports
    * - C6
      - The specification called the copy that software finds with the
        new tag the first one taken after the clear, while copies refresh

@@ -85,9 +85,28 @@ The ECO configuration ran ``--only crossings,equiv,frozen,slack``
     PASS  slack        36 of 36 items passed, 476 s
     PASS  crossings    9 of 9 items passed, 547 s
 
-The bench of the patched copy ran ``--only bench`` and passed 16 of 16
-items, all twelve runs, and failed on the 1.0 RTL in six runs (the clear
-word committed a configuration, the counters kept their counts). The
+The bench of the patched copy ran ``--only lock,design,bench`` and
+passed 16 of 16 items, all twelve runs. It times each clear from the
+ports: it knows only that the clear acted between its write and the read
+of ``PENDING`` at 0, and counts the events between them as either side.
+An earlier form bound a probe into the register slave to see the clear
+cycle, which the design check refuses. Run on the 1.0 RTL, the bench
+fails in four runs (out folder ``rtl10/run_ports``)::
+
+    fail run/test=workload: BENCH FAIL: STATUS.TAG_CLEARED 0 after the clear of tag 3
+    fail run/test=dense: BENCH FAIL: ABSORBED 65535, expected 1344 to 1632
+    fail run/test=reset_commit: BENCH FAIL: clear and core reset at cycle 0: STATUS 00000021, expected 00000200
+    fail run/test=regs: BENCH FAIL: quiet clear: STATUS 00000071, expected 00000761
+
+The bench tests the clear in mid-traffic on every lane, against pending commits and commit writes, across a status
+exchange in 32 trials, against a core reset at 43 offsets, a fabric
+reset at 19 and both together, and at 0xFFFF on ``ERRORS``, ``DROPPED``
+and ``ABSORBED``. It does not reach ``REPORTS`` at 0xFFFF (4.2 million
+cycles) or a monitor at 0xFF, which no working design reaches, and the
+cycle of a monitor update is not visible at the ports, so the
+precedence of the clear over a same-cycle update is tested exactly only
+for ``REPORTS``. The error lag of 4 cycles and association lag of 400
+cycles that the bench allows are its own, not the specification's. The
 mutants check of the ECO configuration caught 29 of 30 and 19 of 20,
 with no survivor in the new logic; 10 of 11 hand mutants of the clear
 logic were caught, and the survivor (a spurious ``cfg_apply`` pulse on
