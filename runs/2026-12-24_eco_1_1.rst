@@ -107,8 +107,9 @@ cycle of a monitor update is not visible at the ports, so the
 precedence of the clear over a same-cycle update is tested exactly only
 for ``REPORTS``. The error lag of 4 cycles and association lag of 400
 cycles that the bench allows are its own, not the specification's. The
-mutants check of the ECO configuration, run with the earlier bench form,
-caught 29 of 30 and 19 of 20,
+mutants check of the ECO configuration on this bench (out folder
+``eco_mut``) caught 29 of 30 and 19 of 20, the survivors being 18 and 97
+of the 1.0 logic that the 1.0 configuration answers with planted faults,
 with no survivor in the new logic; 10 of 11 hand mutants of the clear
 logic were caught, and the survivor (a spurious ``cfg_apply`` pulse on
 a clear) changes no port. The project's checks of the ECO layout passed:
