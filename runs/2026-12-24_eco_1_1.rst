@@ -110,8 +110,8 @@ cycles that the bench allows are its own, not the specification's. The
 mutants check of the ECO configuration on this bench (out folder
 ``eco_mut``) caught 29 of 30 and 19 of 20, the survivors being 18 and 97
 of the 1.0 logic that the 1.0 configuration answers with planted faults,
-with no survivor in the new logic; 10 of 11 hand mutants of the clear
-logic were caught, and the survivor (a spurious ``cfg_apply`` pulse on
+with no survivor in the new logic; with the earlier bench form, 10
+of 11 hand mutants of the clear logic were caught, and the survivor (a spurious ``cfg_apply`` pulse on
 a clear) changes no port. The project's checks of the ECO layout passed:
 floorplan check of the routed DEF, four-state check of the patched RTL,
 scan shift through all 16 chains (21,621 flops, 1,489 shift cycles) and
