@@ -263,6 +263,19 @@ def plan(netlist, places, chains_path):
     # Clocks and scan enables of the new registers
     edit.old("core_clk", cfg_apply, "CLK")
     edit.old("core_se", cfg_apply, "SE")
+    # The new clock gate hangs where the tree hangs 1.0's clock gates of
+    # core_clk: on the tree net that feeds the nearest of them and no
+    # register. On the leaf of cfg_apply, its registers came 50 ps after
+    # the mean arrival of the registers at ports.
+    gate_nets = {}
+    for name, (master, pins) in cells.items():
+        net = pins.get("CLK")
+        if master.startswith("ICG") and re.fullmatch(r"clknet_\w+_core_clk", net or ""):
+            if all(netlist.master(load).startswith(("ICG", "BUF")) for load, _ in netlist.loads[net]):
+                gate_nets[name] = net
+    if not gate_nets:
+        raise SystemExit("plan: no tree net of core_clk that feeds clock gates alone")
+    edit.old("gate_clk", nearest(places, sorted(gate_nets), anchor), "CLK")
     edit.old("bus_clk", commit_bus[70], "CLK")
     edit.old("bus_se", commit_bus[70], "SE")
     edit.old("snapshot_clk", status_bus_top, "CLK")
@@ -338,7 +351,7 @@ def plan(netlist, places, chains_path):
     edit.note("TAG_CLEARED loads the tag on a take with the clear flag")
     gate(edit, "OR2x2", "eco_tag_cleared_enable", [("A", "stats_clear_d"), ("B", "rst")], "tag_cleared_enable")
     edit.cell("ICGx1" + CELL, "eco_tag_cleared_gate",
-              {"CLK": "core_clk", "ENA": "tag_cleared_enable", "SE": "core_se", "GCLK": "tag_cleared_clk"},
+              {"CLK": "gate_clk", "ENA": "tag_cleared_enable", "SE": "core_se", "GCLK": "tag_cleared_clk"},
               "clock_gate")
     tag_cleared = []
     for bit in range(4):
