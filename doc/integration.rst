@@ -388,7 +388,7 @@ Liberty, SS and FF   new arcs of the ECO logic inside the block; the
                      carry the 5% derate in both releases' rebuilt views
 SDC                  unchanged except for the ``scan_en`` shift budget,
                      which both releases share
-netlist, SPEF, GDS   366 cells added, none of 1.0 moved or removed
+netlist, SPEF, GDS   369 cells added, none of 1.0 moved or removed
 scan chains          chains 0 to 5 hold 1,425 flops, chains 6 to 14
                      hold 1,424 and chain 15 holds 255;
                      ``scan_chains.tsv`` of the ECO gives the order

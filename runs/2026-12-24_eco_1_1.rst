@@ -6,34 +6,36 @@ Statistics clear ECO
 ====================
 
 The statistics clear of specification 6.7 was made as an edit of the
-routed 1.0 database (netlist ``465ac621a601``) at commit ``6d0aede``.
-``eco/plan_stats_clear.py`` finds the edit on the routed 1.0 netlist,
-``eco/stats_clear.tcl`` applies it, places the new cells with every 1.0
-cell locked, routes the nets whose pins changed and puts the fill back,
-and the flow's last stage then extracts the block, mends hold and
-writes the GDS. The patched RTL, synthesized by the same script, gave
-netlist ``17d0af06812d``, against which equivalence proves the ECO
-netlist ``28962d80562b``.
+routed 1.0 database (netlist ``465ac621a601``). The figures below come
+from the ECO database of commit ``6f5ec97`` and the whole sign-off run
+of the ECO configuration on it (out folder ``eco_record``), unless a
+line names another run. ``eco/plan_stats_clear.py`` finds the edit on
+the routed 1.0 netlist, ``eco/stats_clear.tcl`` applies it, places the
+new cells with every 1.0 cell locked, routes the nets whose pins changed
+and puts the fill back, and the flow's last stage then extracts the
+block, repairs the paths that miss and writes the GDS. The patched RTL,
+synthesized by the same script, gave netlist ``17d0af06812d``, against
+which equivalence proves the ECO netlist ``68f5559f2b50``.
 
 Edit
 ----
 
 The table gives the edit against the goals of the ECO configuration,
-from its sign-off ``frozen`` check.
+from its sign-off ``frozen`` and ``goals`` checks.
 
 =====================  =======  ======  =====================================
 Figure                 Goal     Result  Content
 =====================  =======  ======  =====================================
-cells added            400      366     16 scan flops, 1 clock gate, 240 AND
+cells added            400      369     16 scan flops, 1 clock gate, 240 AND
                                         gates before counted bits, 18 OR
                                         gates on clock gate enables, 24
                                         clear buffers, 45 control and read
-                                        gates, 22 buffers of the flow's last
+                                        gates, 25 buffers of the flow's last
                                         repair
 cells moved            0        0
 cells removed          0        0
 cells resized          none     0
-nets rerouted          1,500    707     655 nets with changed pins, and the
+nets rerouted          1,500    716     656 nets with changed pins, and the
                                         repair's and router's own
 =====================  =======  ======  =====================================
 
@@ -47,6 +49,20 @@ at the end of chain 4, which the floorplan check refused as unbalanced;
 each new flop now ends the shortest chain of its clock (chains 0 to 5
 and 10 to 14 grow by one, chain 15 by five).
 
+The first whole sign-off run (commit ``9642d74``, out folder
+``eco_full``) failed ``clocks`` alone: the new clock gate of
+``TAG_CLEARED`` took its clock from the register leaf of ``cfg_apply``,
+so its four registers were clocked 50.7 ps after the mean arrival of
+the registers at ports (limit 50 ps, ``u_regs.tag_cleared[0]`` at
+443.6 ps against a mean of 393 ps). The gate now takes its clock from
+the tree net that feeds the nearest 1.0 clock gates of ``core_clk`` and
+no register, one level above the leaves, as every 1.0 clock gate does;
+the port skew is 18.1 ps. Its enable then met its clock 70 ps earlier:
+at global route it read -82.5 ps, and the flow's last stage read
+-67.1 ps on it after routing and put 25 buffers on the paths from the
+core reset register into it, after which the flow read +30.5 ps on the
+block and sign-off reads +234.4 ps on that enable at SS.
+
 Timing
 ------
 
@@ -58,32 +74,51 @@ Check                  1.0          ECO          Worst path after the ECO
 =====================  ===========  ===========  ===========================
 setup, func, SS        +44.8 ps     +44.8 ps     ``g_lane[3]`` filter stage
                                                  3 to stage 4, untouched
-setup, shift, SS       +23.8 ps     +21.3 ps     ``scan_en`` to
+setup, shift, SS       +23.8 ps     +20.1 ps     ``scan_en`` to
                                                  ``u_regs.status_copy[86]``
 hold, FF               +9.8 ps      +9.8 ps      ``g_lane[2]`` tap delay,
                                                  untouched
+clock skew, func SS    --           33.1 ps      sign-off ``clocks``
+port skew, func SS     --           18.1 ps      sign-off ``clocks``
 =====================  ===========  ===========  ===========================
 
 The one touched path that lost margin is ``scan_en`` into the fabric
-registers in shift. The new fabric flops add five test-enable loads to
-the nets that reach ``status_copy``, and that crossing path lost 2.5 ps.
-At global route every path through a new cell met, the least being the
-enable of ``eco_tag_cleared_gate`` at +52.1 ps. The flow's last stage,
-whose own constraints time the scan paths at 1 GHz, read -3.7 ps setup
-and -7.1 ps hold at FF on the new scan connections between chain ends,
-added 22 buffers and read +30.5 ps and +10.1 ps after them. The router
-left no violation.
+registers in shift, from +23.8 ps to +20.1 ps. The new fabric flops add
+five test-enable loads to the nets that reach ``status_copy``, and the
+repair buffers of the last stage sit on the same scan-enable tree. The
+router left no violation.
 
 Sign-off lines
 --------------
 
-The ECO configuration ran ``--only crossings,equiv,frozen,slack``
-(out folder ``eco_t4``)::
+The whole run of the ECO configuration with ``--record`` (60.8 minutes
+on 10 cores, out folder ``eco_record``) gave SIGNOFF PASS with 31
+checks passed; antenna (the kit has no rules), levels (no hardened
+block) and record (figures written, not compared) were not applicable.
+Its lines for the edit and the function::
 
-    PASS  frozen       5 of 5 items passed, 263 s
-    PASS  equiv        6 of 6 items passed, 457 s
-    PASS  slack        36 of 36 items passed, 476 s
-    PASS  crossings    9 of 9 items passed, 547 s
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 381 s
+    PASS  equiv        6 of 6 items passed, 545 s
+    PASS  crossings    9 of 9 items passed, 562 s
+    PASS  slack        36 of 36 items passed, 574 s
+    PASS  frozen       5 of 5 items passed, 596 s
+    PASS  clocks       16 of 16 items passed, 1676 s
+    PASS  gatesim      24 of 24 items passed, 3000 s
+    PASS  drc          3 of 3 items passed, 3049 s
+    PASS  mutants      2 of 2 items passed, 3126 s
+    PASS  rtl          7 of 7 items passed, 3128 s
+            note: not a full proof: 1274 of 65910 compare points rest on
+            20000 random cycles
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 504 s
+    SIGNOFF PASS trs_tracker_eco: 31 passed; not applicable: antenna, levels, record
+
+The fault moves one 1.0 cell in the ECO script, and ``frozen`` fails on
+it. Power reads 117.8 mW and static drop 0.93%, as for 1.0. The ``size``
+check reads the patched RTL's own synthesis, 78,421 cells against
+80,907 of 1.0: a fresh synthesis maps the logic anew, while the ECO
+layout holds every cell of 1.0 and the 369 added.
 
 The bench of the patched copy ran ``--only lock,design,bench`` and
 passed 16 of 16 items, all twelve runs. It times each clear from the
@@ -120,9 +155,8 @@ the view check with the release's pin order and abstract pins (68 of 68).
 Not run
 -------
 
-The whole sign-off run of the ECO configuration (with ``rtl``, gate
-simulation, DRC, LVS, power, drop, rebuilt views and the moved-cell
-fault), its release run and ``make signoff`` from a clean checkout were
-not run. The layout picture ``doc/layout_eco.png`` shows the new cells
-of the edit, without the 22 buffers of the last repair, whose names do
-not mark them as new.
+The release run of the ECO configuration and ``make signoff`` from a
+clean checkout are recorded in the run table (``runs/README.rst``) and
+the README. The layout picture ``doc/layout_eco.png`` shows the new
+cells of the edit, without the 25 buffers of the last repair, whose
+names do not mark them as new.

@@ -31,6 +31,7 @@ Date        Netlist       Stage       WNS      TNS      Hold    Overflow  DRC   
 2026-12-24  465ac621a601  3_place     -448.1   -9.27    --      --        --     --
 2026-12-24  465ac621a601  6_final     +30.6    0        +10.1   0         0      16,379
 2026-12-24  28962d80562b  eco final   +30.5    0        +10.1   0         0      --
+2026-12-24  68f5559f2b50  eco final   +30.5    0        +10.1   0         0      --
 ==========  ============  ==========  =======  =======  ======  ========  =====  ========
 
 The records beside this file give cause and fix of the runs that changed
@@ -44,5 +45,10 @@ synchronizer stages; the record of the sign-off after the gap fix gives
 its whole run (+44.8 ps setup, +9.8 ps hold), and the placed-timing
 record explains the placed misses. The release 1.0 record gives the
 runs made on the release commit and their comparison with the README.
-The ECO record gives the 1.1 edit of the routed 1.0 block (netlist
-``28962d80562b``), its goals and its timing against 1.0.
+The ECO record gives the 1.1 edit of the routed 1.0 block, its goals
+and its timing against 1.0. Its first database (netlist
+``28962d80562b``) clocked the new ``TAG_CLEARED`` registers from a
+register leaf, 50.7 ps after the mean arrival of the port registers,
+which sign-off's ``clocks`` refused; the second (``68f5559f2b50``)
+clocks their gate from the clock-gate level of the tree and is the one
+that 1.1 signs off.
