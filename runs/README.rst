@@ -51,4 +51,5 @@ and its timing against 1.0. Its first database (netlist
 register leaf, 50.7 ps after the mean arrival of the port registers,
 which sign-off's ``clocks`` refused; the second (``68f5559f2b50``)
 clocks their gate from the clock-gate level of the tree and is the one
-that 1.1 signs off.
+that 1.1 signs off. The release 1.1 record gives the sign-off runs of
+the 1.1 commit in a clean checkout.
