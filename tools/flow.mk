@@ -10,10 +10,17 @@ FLOW_GUI_TOOL ?= openroad
 FLOW_THREADS  ?= 8
 FLOW_VARIANT  ?= base
 FLOW_WORK     ?= $(CURDIR)/build/flow
-FLOW_NETLIST  ?= $(CURDIR)/build/synth/trs_tracker.v
+# The layout is that of the base, release 1.3, which the metal change of
+# release 1.4 starts from
+FLOW_NETLIST  ?= $(CURDIR)/build/synth_base/trs_tracker.v
 FLOW_SDC      ?= $(CURDIR)/constraints/flow.sdc
 
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/trs_tracker/$(FLOW_VARIANT)
+
+# Routed block that the final checks read, the flow's own unless the top
+# Makefile names another
+FINAL_RESULTS ?= $(FLOW_RESULTS)
+FINAL_REVISION ?= 0x01
 FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/trs_tracker/$(FLOW_VARIANT)
 FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/trs_tracker/$(FLOW_VARIANT)
 FLOW_MIRROR   := $(FLOW_WORK)/inputs/$(FLOW_VARIANT)
@@ -138,9 +145,9 @@ check-floorplan:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares
 
 check-floorplan-final:
-	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def \
+	python3 scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def \
 	  --lef $(FLOW_LEFS) --config flow/config.mk \
-	  --chains $(FLOW_RESULTS)/scan_chains.tsv \
+	  --chains $(FINAL_RESULTS)/scan_chains.tsv \
 	  --report $(FLOW_REPORTS)/floorplan_check_final.txt --routed
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-final
 
@@ -153,10 +160,10 @@ check-spares:
 	  --report $(FLOW_REPORTS)/spares_check.txt
 
 check-spares-final:
-	python3 scripts/check_spares.py --def $(FLOW_RESULTS)/6_final.def \
+	python3 scripts/check_spares.py --def $(FINAL_RESULTS)/6_final.def \
 	  --lef $(FLOW_LEFS) --config flow/config.mk \
-	  --chains $(FLOW_RESULTS)/scan_chains.tsv \
-	  --fences $(FLOW_RESULTS)/spare_fences.tsv \
+	  --chains $(FINAL_RESULTS)/scan_chains.tsv \
+	  --fences $(FINAL_RESULTS)/spare_fences.tsv --revision $(FINAL_REVISION) \
 	  --report $(FLOW_REPORTS)/spares_check_final.txt --routed
 
 flow-timing: flow-place

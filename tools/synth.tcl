@@ -3,7 +3,9 @@
 # =========================================================================
 
 # Run from the repository root: gatesyn tools/synth.tcl PLATFORM OUT_DIR
-lassign $argv platform out_dir
+# [BASE_DIR]. A file in BASE_DIR takes the place of the file of its name in
+# rtl/, which builds the base of a metal change from the base's sources.
+lassign $argv platform out_dir base_dir
 
 set_thread_count 4
 
@@ -52,6 +54,15 @@ unset_dont_use ICGx1_ASAP7_75t_R
 # -------------------------------------------------------------------------
 
 set sources [lsort [glob rtl/*.sv]]
+if {$base_dir != ""} {
+  foreach file [glob $base_dir/*.sv] {
+    set index [lsearch -exact $sources rtl/[file tail $file]]
+    if {$index < 0} {
+      error "base file $file has no file of its name in rtl/"
+    }
+    lset sources $index $file
+  }
+}
 set package rtl/trk_pkg.sv
 read_rtl -top trs_tracker [linsert [lsearch -all -inline -not -exact $sources $package] 0 $package]
 
