@@ -100,20 +100,27 @@ transfer to a mapped address with word size completes in its data phase
 with no wait state and OKAY. A transfer to an unmapped address, or of
 another size, gets the two-cycle ERROR response: ``hreadyout`` low with
 ``hresp`` high, then ``hreadyout`` and ``hresp`` high. It changes no
-register. ``hrdata`` is 0 outside a read data phase.
+register. From release 1.4, a write transfer to a read-only register
+(2) gets the same two-cycle ERROR response and changes no register;
+in releases 1.0 to 1.3 it was ignored and answered OKAY. ``hrdata`` is
+0 outside a read data phase.
 
 2 Registers
 ===========
 
 The registers below are 32 bits wide. Bits not listed read 0 and are
-ignored on writes. A write to a read-only register is ignored and
-answered OKAY.
+ignored on writes. A write transfer to a read-only register (type RO:
+``ID``, ``STATUS``, ``ERRORS``, ``ABSORBED``, ``DROPPED``, ``REPORTS``,
+``MON_MATCH``, ``MON_UPDATE``, ``MON_WAIT``) changes nothing and gets
+the two-cycle ERROR response of section 1.4 (from release 1.4;
+releases 1.0 to 1.3 answered it OKAY). Reads of those registers and every access to the RW
+registers are answered as before.
 
 ===========  ==============  ====  ===========  ==========================
 Address      Name            Type  Reset        Contents
 ===========  ==============  ====  ===========  ==========================
-0x000        ``ID``          RO    0x54524B01   31:8 block name 0x54524B,
-                                                7:0 REVISION (0x01)
+0x000        ``ID``          RO    0x54524B02   31:8 block name 0x54524B,
+                                                7:0 REVISION (0x02)
 0x004        ``CTX_ENABLE``  RW    0x00000000   bit c enables context c
 0x008        ``THRESHOLD``   RW    0x00002040   7:0 DET_FACTOR, 15:8
                                                 FA_FACTOR, both u4.4
@@ -138,7 +145,8 @@ Address      Name            Type  Reset        Contents
 0x030        ``MON_WAIT``    RO    0            7:0 largest candidate wait
 ===========  ==============  ====  ===========  ==========================
 
-``ID.REVISION`` is the revision of the layout: 0x01 for release 1.3.
+``ID.REVISION`` is the revision of the layout: 0x01 for release 1.3,
+0x02 for release 1.4, which changed the metal layers alone.
 Each of its bits comes from one tie cell that a metal-only change can
 swap for the tie of the other value placed beside it, so a later
 revision built by a metal change reads its own number here, while bits
@@ -246,6 +254,8 @@ pending
 register write while a commit is       the register changes; the held bus
 pending                                does not
 unmapped address or non-word size      ERROR, no register changes
+write to a read-only register (1.4)    ERROR, no register changes; the
+                                       register reads its old value
 ``rpt_ready`` held low                 the report FIFO fills, the filters
                                        hold before they start, then the
                                        admission of new profiles stops; no
