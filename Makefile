@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-SIGNOFF_CONFIG      := signoff/trs_tracker.toml
+SIGNOFF_CONFIG      := signoff/trs_tracker_eco.toml
 SIGNOFF_IDLE_CONFIG := signoff/trs_tracker_idle.toml
 SIGNOFF_OUT         := build/signoff
 
@@ -19,11 +19,19 @@ kit:
 # The hand-off views keep the pins, pin order and outline of release 1.2
 VIEWS_REFERENCE_DIR := views/release_1_2
 
+# Release 1.4 is the metal change of tools/eco.mk on the routed 1.3 base:
+# the checks of the routed block, the views and sign-off read its result
+FINAL_RESULTS   = $(ECO_RESULTS)
+FINAL_REVISION  = 0x02
+VIEWS_RESULTS   = $(ECO_RESULTS)
+WITHDRAWN_FILES = $(SYNTH_BASE_NETLIST) $(wildcard $(ECO_RESULTS)/*.v $(ECO_RESULTS)/*.def)
+
 include tools/synth.mk
 include tools/flow.mk
 include tools/views.mk
 include tools/sim.mk
 include tools/scan_shift.mk
+include tools/eco.mk
 
 # -------------------------------------------------------------------------
 #  Sign-off
@@ -41,15 +49,19 @@ early: flow-def
 ci:
 	scripts/ci.sh
 
-# The project's own checks of the routed block, ahead of the sign-off run
-signoff-checks: synth check-withdrawn flow-final check-floorplan-final xcheck scan-shift-final views check-views
+# The layout flow starts from the synthesized base
+flow-inputs: synth-base
 
-scan-shift-final: flow-final
-	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
+# The project's own checks of the routed block, ahead of the sign-off run
+signoff-checks: synth check-withdrawn eco-final check-floorplan-final xcheck scan-shift-final views check-views
+
+scan-shift-final: eco-final
+	$(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(FINAL_RESULTS) SCAN_ODB=$(FINAL_RESULTS)/6_final.odb \
+	  SCAN_DIR=build/scan_final
 
 # Idle power of the routed block against its target, from the power
 # check on the idle workload
-signoff-idle: flow-final
+signoff-idle: eco-final
 	signoff run $(SIGNOFF_IDLE_CONFIG) --only power,goals -j 8 --out $(SIGNOFF_OUT)/idle
 
 # Whole sign-off from a clean checkout, with the release bars, then the

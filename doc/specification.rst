@@ -1113,10 +1113,10 @@ alone:
   the new loads, ``SE`` stays on ``scan_en``, so the new bit is in its
   chain from the first day, and no new tree cell is needed.
 
-**Revision.** ``ID[7:0]`` is the revision, 0x01 for release 1.3
-(interface 2). Releases 1.0 to 1.2 read the same value, folded into the
-read multiplexer, so 1.3 is the first revision that metal can advance;
-the next metal revision reads 0x02. Each bit is a ``trk_revision_bit``
+**Revision.** ``ID[7:0]`` is the revision, 0x01 for release 1.3 and
+0x02 for release 1.4 (interface 2, 6.10). Releases 1.0 to 1.2 read 0x01,
+folded into the read multiplexer, so 1.3 is the first revision that
+metal can advance. Each bit is a ``trk_revision_bit``
 in the register slave, which holds one tie cell (``TIEHIx1_ASAP7_75t_R``
 for a 1, ``TIELOx1_ASAP7_75t_R`` for a 0) whose output is the bit.
 Synthesis keeps the cell and its net, so the read multiplexer reads the
@@ -1132,6 +1132,81 @@ they add leakage only. The spare flops load a constant, so only their
 clock pins and the gates' clock pins draw switching power, and the
 gates add sinks to the clock trees. The power targets
 of 6.8 stand unchanged; the 1.3 figures are given with its run.
+
+6.10 Release 1.4: refused writes, by a metal change
+----------------------------------------------------
+
+Release 1.4 changes the function of the register slave and nothing
+else, and makes the change on the metal layers of the 1.3 layout alone.
+
+**Function.** A write transfer to a read-only register (``ID``,
+``STATUS``, ``ERRORS``, ``ABSORBED``, ``DROPPED``, ``REPORTS``,
+``MON_MATCH``, ``MON_UPDATE``, ``MON_WAIT``) gets the two-cycle ERROR
+response, as a transfer to an unmapped address or of another size does,
+and changes no register (interface 1.4 and 2). In releases 1.0 to 1.3
+it was ignored and answered OKAY. Reads of those registers, every
+access to ``CTX_ENABLE``, ``THRESHOLD``, ``FILTER`` and ``COMMIT``, and
+all else are unchanged. ``ID`` reads 0x54524B02.
+
+In the RTL the address phase has one more term: a taken transfer is
+refused when it is unmapped or when it writes a read-only word,
+``refused = transfer & (~mapped | (hwrite & read_only))``, with
+``read_only`` true for word addresses 0 and 5 to 12. ``error_wait`` and
+``error_resp`` load ``refused`` where they loaded ``transfer &
+~mapped``. ``write_phase`` keeps its 1.3 term, so that the register is
+not part of the change: after a refused write it is set in the first
+ERROR cycle with a read-only word in ``data_addr``, which no register
+write decodes. The revision parameter of the eight
+``trk_revision_bit`` cells is 0x02. The RTL change is also held as a
+patch (``eco/rtl_1_4.patch``), which the build undoes on a copy of the
+register slave to synthesize the 1.3 base, whose netlist is again
+``85848b434f7e``.
+
+**Patch.** No tool computes a functional patch, so it is derived by hand
+from the RTL difference and the 1.3 netlist. In that netlist the next
+state of ``error_wait`` is an AND3 of the transfer term, the unmapped
+term and the fabric reset (net ``_068201_``), and the OR into
+``error_resp`` reads the same net. The next state of ``write_phase`` is
+the mapped write out of reset (net ``_068199_``). The word address bits
+a0 to a3 (``haddr[2]`` to ``haddr[5]``) are taken where ``data_addr``
+takes them, after the input buffer and the first hold buffer of each
+(nets ``net25249``, ``net24549``, ``net24542`` and ``net24547``), so the
+new paths keep the hold margin of that register. Among the mapped words a write is refused
+when a3 is set (words 8 to 12) or when a2 XNOR (a1 OR a0) is set (words
+0, 5, 6 and 7), so the 1.4 term is
+
+``refused_d = unmapped_d | (write_d & (a3 | (a2 ^ ~(a1 | a0))))``
+
+built from five gates of one spare group:
+
+===========================  ======================================
+Spare                        Function
+===========================  ======================================
+``spare_regs_03_nor2_0``     ``~(a1 | a0)``
+``spare_regs_03_xor2_0``     read-only among words 0 to 7
+``spare_regs_03_aoi22_0``    ``~(write_d & a3 | write_d & low)``
+``spare_regs_03_inv_0``      ``~unmapped_d``
+``spare_regs_03_nand2_0``    ``refused_d``, the OR of both terms
+===========================  ======================================
+
+The group stands 3.2 um from the centre of the cells that it joins, the
+nearest of the 118. ``error_wait``'s data pin and the ``error_resp`` OR
+move from ``_068201_`` to ``refused_d``. Revision bits 0 and 1 move from
+their ties to ``spare_revision_0`` (``TIELOx1``) and
+``spare_revision_1`` (``TIEHIx1``) beside them. The patch touches 14
+nets (five new) in 22 connections, listed with a reason each in
+``eco/metal_1_4.tsv``.
+
+**Layers.** The patch is routed on M2 to M4, with V1 down to the pins
+on M1, and every other net is held. A scratch session on the 1.3 DEF
+makes each net that the patch leaves alone a special net whose wiring
+is fixed shapes, and routes only the touched nets. A net that only
+gains pins (the four address bits and ``write_d``) keeps its wiring and
+gains a branch from its old pin nearest the new ones. The patched DEF
+is the 1.3 DEF with the entries of the 14 nets replaced or extended, so
+no cell, fill or other net changes, and M5 to M9 and V4 to V9 are held
+under the sign-off's frozen layers. None of the 14 nets had wiring
+above M4 in 1.3.
 
 7 Flow control
 ==============

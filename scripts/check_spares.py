@@ -201,6 +201,26 @@ class Layout:
         else:
             group.strays.append(name)
 
+    # A spare gate is in use once a metal change has put any of its pins
+    # on a net other than its group's input tie, or given its output a load
+    def in_use(self, group, cell):
+        tie_net = group.name + "_low"
+        for pin, way in self.master(cell).directions.items():
+            net = self.design.net_of[cell].get(pin)
+            if net is None:
+                continue
+            if way == "INPUT" and net != tie_net:
+                return True
+            if way == "OUTPUT" and any(member != (cell, pin) for member in self.design.nets.get(net, [])):
+                return True
+        return False
+
+    def used_gates(self):
+        if not hasattr(self, "_used"):
+            self._used = {cell for group in self.groups.values() for members in group.gates.values()
+                          for cell in members.values() if self.in_use(group, cell)}
+        return self._used
+
     def master(self, name):
         entry = self.design.components.get(name)
         return self.masters.get(entry["master"]) if entry else None
@@ -576,6 +596,23 @@ def check_distance(layout, report):
     worst, _ = farthest(cells, centres, plan.distance, math.inf)
     report.note("  worst distance from a cell to a group centre %.1f um (reach %.1f um)" % (worst[0], plan.reach))
 
+    # Cover left by the free spares once a metal change has used some:
+    # counted and listed as a limit, with the same distance
+    used = layout.used_gates()
+    if used:
+        report.note("  %d spare gates in use: %s" % (len(used), ", ".join(sorted(plain(cell) for cell in used))))
+        report.note("  %-14s %7s %8s %7s  %s" % ("Free type", "Spares", "Worst um", "Beyond", "Cell"))
+        for kind in plan.types:
+            members = [cell for group in layout.groups.values()
+                       for cell in (group.flops if kind == "flop" else group.gates.get(kind, {})).values()]
+            free = [layout.centre[cell] for cell in members if cell in layout.centre and cell not in used]
+            if len(free) == len(targets[kind]):
+                continue
+            worst, found = farthest(cells, free, plan.distance, plan.distance)
+            report.note("  %-14s %7d %8.1f %7d  %s" % (kind, len(free), worst[0], len(found),
+                                                       layout.where(worst[1][2]) if worst[1] else "no cells"))
+            report.note("  limit: %d cells beyond %.1f um of a free %s" % (len(found), plan.distance, kind))
+
     first = []
     for kind, found in beyond.items():
         for distance, cell in sorted(found, key=lambda item: -item[0])[:2]:
@@ -658,8 +695,9 @@ def check_ties(layout, report):
     plan = layout.plan
     faults = []
     floating = 0
+    used = layout.used_gates()
     for group in sorted(layout.groups.values(), key=lambda group: group.name):
-        gates = [cell for members in group.gates.values() for cell in members.values()]
+        gates = [cell for members in group.gates.values() for cell in members.values() if cell not in used]
         expected = [(cell, pin) for cell in gates for pin, way in sorted(layout.master(cell).directions.items())
                     if way == "INPUT"]
         expected += [(cell, "D") for cell in group.flops.values()]
@@ -673,7 +711,8 @@ def check_ties(layout, report):
                 faults.append("%s driven by %s" % (net, [plain(d[0]) + " " + d[1] for d in layout.drivers(net)][:2]))
             wrong = [(cell, pin) for cell, pin in expected if design.net_of[cell].get(pin) != net]
             faults += ["%s %s on %s" % (layout.where(cell), pin, design.net_of[cell].get(pin)) for cell, pin in wrong]
-            extra = [member for member in members if member not in expected and member not in driver]
+            extra = [member for member in members if member not in expected and member not in driver
+                     and member[0] not in used]
             faults += ["%s has %s %s" % (net, plain(cell), pin) for cell, pin in extra]
 
         # Outputs open, with no net or a net of their own
@@ -685,8 +724,9 @@ def check_ties(layout, report):
                     if any(member != (cell, pin) for member in design.nets.get(net, [])):
                         faults.append("%s %s drives %s" % (layout.where(cell), pin, net))
     report.result("ties", not faults and layout.groups != {},
-                  "every spare input and flop data on its group's input tie and every spare output "
-                  "open (%d open outputs on a net of their own); %d faults %s" % (floating, len(faults), faults[:3]))
+                  "every input and flop data of a free spare on its group's input tie and every free spare "
+                  "output open (%d open outputs on a net of their own), %d spare gates in use; %d faults %s"
+                  % (floating, len(used), len(faults), faults[:3]))
 
 
 # -------------------------------------------------------------------------
@@ -795,6 +835,7 @@ def check_revision(layout, report, revision):
     design = layout.design
     faults = []
     value = 0
+    moved = []
     bits = sorted(layout.revision)
     if bits != list(range(8)):
         faults.append("bits found %s" % bits)
@@ -808,16 +849,8 @@ def check_revision(layout, report, revision):
         high = master.name.startswith("TIEHI")
         if high != (level == "high") or not re.match(r"^TIE(HI|LO)x1_ASAP7_75t_R$", master.name):
             faults.append("%s is %s" % (layout.where(name), master.name))
-        value |= int(high) << bit
 
-        # Load on the bit's net
-        pin = output_pin(master)
-        net = design.net_of[name].get(pin)
-        loads = [member for member in design.nets.get(net, []) if member != (name, pin)]
-        if not loads:
-            faults.append("%s %s drives no load" % (layout.where(name), pin))
-
-        # Neighbour of the other value, open and close by
+        # Neighbour of the other value, close by
         pair = layout.pairs.get(bit)
         other = master.name.replace("TIEHI", "TIELO") if high else master.name.replace("TIELO", "TIEHI")
         if pair is None:
@@ -831,13 +864,25 @@ def check_revision(layout, report, revision):
                 faults.append("%s %.2f um from bit %d" % (layout.where(pair), distance, bit))
         else:
             faults.append("bit %d or its neighbour unplaced" % bit)
-        pair_pin = output_pin(layout.master(pair))
-        pair_net = design.net_of[pair].get(pair_pin)
-        if pair_net is not None and any(member != (pair, pair_pin) for member in design.nets.get(pair_net, [])):
-            faults.append("%s %s drives %s" % (layout.where(pair), pair_pin, pair_net))
+
+        # The bit reads the one of the two that drives a load; a metal
+        # change moves the load from the bit's tie to its neighbour
+        driving = []
+        for cell in (name, pair):
+            pin = output_pin(layout.master(cell))
+            net = design.net_of[cell].get(pin)
+            if net is not None and any(member != (cell, pin) for member in design.nets.get(net, [])):
+                driving.append(cell)
+        if len(driving) != 1:
+            faults.append("bit %d driven by %d of its two ties" % (bit, len(driving)))
+            continue
+        value |= int(layout.master(driving[0]).name.startswith("TIEHI")) << bit
+        if driving[0] == pair:
+            moved.append(bit)
     report.result("revision", not faults and value == revision,
-                  "%d revision ties read 0x%02X, expected 0x%02X; neighbours of the other value within %.1f um "
-                  "(Manhattan) and open %s" % (len(bits), value, revision, NEIGHBOUR, faults[:3]))
+                  "%d revision bits read 0x%02X, expected 0x%02X, bits %s on their neighbours; each bit's tie and "
+                  "its neighbour of the other value within %.1f um (Manhattan), one driving the bit and the other "
+                  "open %s" % (len(bits), value, revision, moved, NEIGHBOUR, faults[:3]))
 
 
 # -------------------------------------------------------------------------

@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 steps=(
   bench
   synth
+  synth-base
   check-withdrawn
   flow-check
   equiv-placed

@@ -1,0 +1,9 @@
+# =========================================================================
+#  load_patch.tcl                     patched DEF into the flow database
+# =========================================================================
+
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_PATCHED_DEF)
+write_db $::env(ECO_ODB)
