@@ -18,12 +18,12 @@ ECO_THREADS   ?= 8
 ECO_LAYERS    := M2-M4
 ECO_WINDOW_UM := 20
 
-ECO_INPUTS = $(ECO_BASE_DEF) $(ECO_TABLE) eco/route_patch.tcl eco/load_patch.tcl \
-  scripts/eco_splice.py $(FLOW_LEFS)
+ECO_INPUTS = $(ECO_BASE_DEF) $(FLOW_RESULTS)/6_final.odb $(ECO_TABLE) eco/save_obstructions.tcl \
+  eco/route_patch.tcl eco/load_patch.tcl scripts/eco_splice.py $(FLOW_LEFS)
 
 ECO_ENV = ECO_LEFS="$(FLOW_LEFS)" ECO_TABLE=$(ECO_TABLE) ECO_BASE_DEF=$(ECO_BASE_DEF) \
   ECO_OUT_DIR=$(ECO_RESULTS) ECO_WINDOW_UM=$(ECO_WINDOW_UM) ECO_THREADS=$(ECO_THREADS) \
-  ECO_LAYERS=$(ECO_LAYERS)
+  ECO_LAYERS=$(ECO_LAYERS) ECO_OBSTRUCTIONS=$(ECO_RESULTS)/obstructions.tcl
 
 # The final report runs without the base's repair hook, which would
 # resize and add cells
@@ -55,6 +55,9 @@ eco-run:
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/trs_tracker/$(ECO_VARIANT) \
 	  $(FLOW_WORK)/objects/asap7/trs_tracker/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OBSTRUCTIONS=$(ECO_RESULTS)/obstructions.tcl \
+	  $(FLOW_TOOL) -threads $(ECO_THREADS) -exit eco/save_obstructions.tcl \
+	  > $(ECO_LOGS)/6_eco_obstructions.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_obstructions.log; exit 1; }
 	$(ECO_ENV) $(FLOW_TOOL) -threads $(ECO_THREADS) -exit eco/route_patch.tcl \
 	  > $(ECO_LOGS)/6_eco_route.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_route.log; exit 1; }
 	grep -E '^ECO:|DRT-9910|DRT-0199.*= [0-9]+\.$$' $(ECO_LOGS)/6_eco_route.log | tail -12
@@ -68,3 +71,38 @@ eco-run:
 	$(ECO_ORFS) do-6_report > $(ECO_LOGS)/6_eco_report.out 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_report.out; exit 1; }
 	$(ECO_ORFS) do-gds > $(ECO_LOGS)/6_eco_gds.out 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_gds.out; exit 1; }
 	sha256sum $(ECO_RESULTS)/6_final.def
+
+# -------------------------------------------------------------------------
+#  Timing of the change
+# -------------------------------------------------------------------------
+
+# The changed paths and each spare in use against the model of the spare
+# distance, from the parasitics and constraints of two sign-off runs, one
+# of the base and one of the change
+ECO_TIMING_DIR      ?= build/eco_timing
+ECO_TIMING_BASE_RUN ?= build/signoff/full
+ECO_TIMING_RUN      ?= build/signoff/eco_full
+ECO_SPARES_USED     := spare_regs_03_nor2_0 spare_regs_03_xor2_0 spare_regs_03_aoi22_0 spare_regs_03_inv_0 \
+                       spare_regs_03_nand2_0
+ECO_DRIVERS         := hold25486 hold24786 hold24779 hold24784 _124761_ _124763_
+ECO_REGISTERS       := u_regs.error_wait$$_SDFF_PP0_ u_regs.error_resp$$_SDFF_PP0_ u_regs.write_phase$$_SDFF_PP0_
+
+.PHONY: eco-timing
+
+eco-timing:
+	mkdir -p $(ECO_TIMING_DIR)
+	for mode in func shift; do for corner in SS FF; do \
+	  ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_RUN=$(ECO_TIMING_BASE_RUN) ECO_MODE=$$mode ECO_CORNER=$$corner \
+	    ECO_REPORT=$(ECO_TIMING_DIR)/base_$${mode}_$$corner.txt ECO_SPARES="$(ECO_DRIVERS)" \
+	    ECO_TIES="u_regs.g_revision[0].u_bit.g_high.u_revision_tie u_regs.g_revision[1].u_bit.g_low.u_revision_tie" \
+	    $(FLOW_TOOL) -threads 4 -exit scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/base_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_TIMING_DIR)/base_$${mode}_$$corner.log; exit 1; }; \
+	  ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_RUN=$(ECO_TIMING_RUN) ECO_MODE=$$mode ECO_CORNER=$$corner \
+	    ECO_REPORT=$(ECO_TIMING_DIR)/eco_$${mode}_$$corner.txt ECO_SPARES="$(ECO_SPARES_USED) $(ECO_DRIVERS)" \
+	    ECO_TIES="spare_revision_0 spare_revision_1" \
+	    $(FLOW_TOOL) -threads 4 -exit scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/eco_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_TIMING_DIR)/eco_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/eco_timing.py --reports $(ECO_TIMING_DIR) --def $(ECO_RESULTS)/6_final.def --lef $(FLOW_LEFS) \
+	  --lib-dir $(FLOW_PLATFORM)/lib/NLDM --rc $(FLOW_PLATFORM)/setRC.tcl --spares $(ECO_SPARES_USED) \
+	  --registers $(ECO_REGISTERS) | tee $(ECO_TIMING_DIR)/summary.txt

@@ -54,13 +54,10 @@ done
 #  Reference and netlist
 # -------------------------------------------------------------------------
 
-sources=(rtl/trk_pkg.sv)
-for file in rtl/*.sv; do
-  [[ $file == rtl/trk_pkg.sv ]] || sources+=("$file")
-done
-
-# The reference must be the RTL that was synthesized
-python3 - "$record" "${sources[@]}" <<'EOF'
+# The reference is the RTL that the synthesis read, as its run record
+# lists it (a base's sources in place of their rtl/ files), package first,
+# each file unchanged since
+mapfile -t sources < <(python3 - "$record" <<'EOF'
 import hashlib
 import json
 import sys
@@ -69,11 +66,17 @@ record = json.load(open(sys.argv[1]))
 if record.get("exit_code") != 0:
     sys.exit(f"eqcheck_job: the synthesis of {sys.argv[1]} did not end in a pass")
 synthesized = {one["path"]: one["sha256"] for one in record["inputs"] if one["role"] == "rtl"}
-current = {path: hashlib.sha256(open(path, "rb").read()).hexdigest() for path in sys.argv[2:]}
-changed = sorted(path for path in synthesized.keys() | current.keys() if synthesized.get(path) != current.get(path))
+if not synthesized:
+    sys.exit(f"eqcheck_job: no RTL in {sys.argv[1]}")
+changed = sorted(path for path, digest in synthesized.items()
+                 if hashlib.sha256(open(path, "rb").read()).hexdigest() != digest)
 if changed:
     sys.exit("eqcheck_job: the RTL changed since synthesis: " + " ".join(changed))
+for path in sorted(synthesized, key=lambda path: (not path.endswith("trk_pkg.sv"), path)):
+    print(path)
 EOF
+)
+(( ${#sources[@]} > 0 )) || { echo "eqcheck_job: no RTL sources from $record" >&2; exit 1; }
 
 lib_args=()
 for lib in "${libs[@]}"; do
