@@ -256,6 +256,9 @@ pending                                does not
 unmapped address or non-word size      ERROR, no register changes
 write to a read-only register (1.4)    ERROR, no register changes; the
                                        register reads its old value
+fabric reset during an ERROR response  the response ends at the first
+                                       edge with ``fab_rst_n`` low:
+                                       ``hreadyout`` high, ``hresp`` OKAY
 ``rpt_ready`` held low                 the report FIFO fills, the filters
                                        hold before they start, then the
                                        admission of new profiles stops; no

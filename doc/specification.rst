@@ -502,8 +502,10 @@ It never changes the held configuration bus.
 No port accepts a transfer while the logic behind it is in reset.
 ``prof_ready`` and ``rpt_valid`` are low in the core reset. In the
 fabric reset the slave drives ``hreadyout`` high and ``hresp`` OKAY and
-takes no transfer. A transfer in the first cycle after either reset ends
-is taken normally.
+takes no transfer, from the first ``fab_clk`` edge at which
+``fab_rst_n`` is low. An ERROR response in progress ends at that edge,
+so the master may see its first cycle alone. A transfer in the first
+cycle after either reset ends is taken normally.
 
 The enable of every clock gate in front of reset registers includes
 its domain's reset, so the reset reaches every register group. The macro

@@ -6,4 +6,7 @@ foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
 read_def $::env(ECO_PATCHED_DEF)
+
+# Routing obstructions of the base database, which the DEF lacks
+source $::env(ECO_OBSTRUCTIONS)
 write_db $::env(ECO_ODB)

@@ -14,6 +14,7 @@ foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
 read_def $::env(ECO_BASE_DEF)
+source $::env(ECO_OBSTRUCTIONS)
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]

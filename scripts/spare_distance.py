@@ -146,27 +146,25 @@ def signal_rc(rc_tcl):
     return float(match.group(1)), float(match.group(2))
 
 
-def main():
-    if len(sys.argv) not in (4, 5):
-        sys.exit(__doc__)
-    lib_dir, rc_tcl, budget = sys.argv[1], sys.argv[2], float(sys.argv[3])
-    global DRIVER
-    if len(sys.argv) == 5:
-        DRIVER = (sys.argv[4], "INVBUF_RVT" if sys.argv[4].startswith(("INV", "BUF")) else "SIMPLE_RVT")
-    r_per_um, c_per_um = signal_rc(rc_tcl)      # kohm and fF per um
-    texts = {}
+class Model:
+    """Addition of a spare at a distance, by the rule of the module text."""
 
-    def body_of(cell, group):
-        if group not in texts:
-            texts[group] = read_text(lib_dir, group)
-        return cell_body(texts[group], cell)
+    def __init__(self, lib_dir, rc_tcl, driver=DRIVER):
+        self.lib_dir = lib_dir
+        self.r_per_um, self.c_per_um = signal_rc(rc_tcl)      # kohm and fF per um
+        self.texts = {}
+        self.driver = self.body_of(*driver)
+        self.load = self.body_of(*LOAD)
+        self.load_pin = input_cap(self.load)
 
-    driver = body_of(*DRIVER)
+    def body_of(self, cell, group):
+        if group not in self.texts:
+            self.texts[group] = read_text(self.lib_dir, group)
+        return cell_body(self.texts[group], cell)
 
-    load = body_of(*LOAD)
-    load_pin = input_cap(load)
-
-    def added(body, distance):
+    def added(self, body, distance):
+        r_per_um, c_per_um = self.r_per_um, self.c_per_um
+        driver, load, load_pin = self.driver, self.load, self.load_pin
         wire = c_per_um * distance
         spare_pin = input_cap(body)
         # Old driver into the wire out and the spare, against its old load
@@ -180,12 +178,29 @@ def main():
         elmore = r_per_um * distance * (wire / 2 + spare_pin) + r_per_um * distance * (wire / 2 + load_pin)
         return DERATE * (old + spare + load_change + elmore)
 
+    def addition(self, cell, distance):
+        """Addition in ps of the spare type CELL at DISTANCE um."""
+        group = dict(TYPES)[cell]
+        return self.added(self.body_of(cell, group), distance)
+
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        sys.exit(__doc__)
+    lib_dir, rc_tcl, budget = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    driver = DRIVER
+    if len(sys.argv) == 5:
+        driver = (sys.argv[4], "INVBUF_RVT" if sys.argv[4].startswith(("INV", "BUF")) else "SIMPLE_RVT")
+    model = Model(lib_dir, rc_tcl, driver)
+    added = model.added
+    r_per_um, c_per_um = model.r_per_um, model.c_per_um
+
     print(f"# signal wire {r_per_um * 1000:.1f} ohm/um, {c_per_um:.4f} fF/um; slew {SLEW_PS:.0f} ps; "
           f"old load {LOAD_FF:.1f} fF; derate {DERATE}; budget {budget:.1f} ps")
     print(f"{'type':<22} {'at 0 um':>8} {'at 20 um':>9} {'D (um)':>7}")
     least = None
     for cell, group in TYPES:
-        body = body_of(cell, group)
+        body = model.body_of(cell, group)
         low, high = 0.0, 500.0
         if added(body, 0.0) > budget:
             sys.exit(f"spare_distance: {cell} misses the budget next to the net")
