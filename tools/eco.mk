@@ -105,4 +105,17 @@ eco-timing:
 	done; done
 	python3 scripts/eco_timing.py --reports $(ECO_TIMING_DIR) --def $(ECO_RESULTS)/6_final.def --lef $(FLOW_LEFS) \
 	  --lib-dir $(FLOW_PLATFORM)/lib/NLDM --rc $(FLOW_PLATFORM)/setRC.tcl --spares $(ECO_SPARES_USED) \
-	  --registers $(ECO_REGISTERS) | tee $(ECO_TIMING_DIR)/summary.txt
+	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') | tee $(ECO_TIMING_DIR)/summary.txt
+
+# Picture of the spares in use and the nets that the change routed, over
+# the register slave's corner of the routed block
+ECO_IMAGE_NETS := eco_* _068199_ _068201_ net24542 net24547 net24549 net25249 spare_regs_03_low \
+                  u_regs.g_revision*0*.u_bit.value u_regs.g_revision*1*.u_bit.value
+
+.PHONY: eco-image
+
+eco-image:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_RESULTS)/6_final.def LEF_FILES="$(FLOW_LEFS)" \
+	  IMAGE_FILE=doc/layout_metal_1_4.png IMAGE_MARK="$(ECO_SPARES_USED) spare_revision_0 spare_revision_1" \
+	  IMAGE_NETS="$(ECO_IMAGE_NETS)" IMAGE_AREA="0 4 24 38" $(FLOW_GUI_TOOL) -exit scripts/layout_image.tcl \
+	  > $(ECO_LOGS)/6_eco_image.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_image.log; exit 1; }
