@@ -59,14 +59,30 @@ proc draw_layout {} {
     return
   }
 
-  # Cells of an ECO, named by IMAGE_MARK patterns, in one colour alone
+  # Cells of an ECO, named by IMAGE_MARK patterns, in one colour alone,
+  # and the nets that it routed (IMAGE_NETS), over the area IMAGE_AREA
+  # (x0 y0 x1 y1 in um) or the whole block
   if {[info exists ::env(IMAGE_MARK)]} {
     foreach pattern $::env(IMAGE_MARK) {
       select -type Inst -name $pattern -highlight 3
     }
+    if {[info exists ::env(IMAGE_NETS)]} {
+      gui::set_display_controls "Nets/Signal" visible true
+      gui::set_display_controls "Misc/Detailed view" visible true
+      foreach layer {M1 M2 M3 M4} {
+        gui::set_display_controls "Layers/$layer" visible true
+      }
+      foreach pattern $::env(IMAGE_NETS) {
+        select -type Net -name $pattern -highlight 1
+      }
+    }
     gui::clear_selections
     gui::fit
-    save_image -width 640 $::env(IMAGE_FILE)
+    if {[info exists ::env(IMAGE_AREA)]} {
+      save_image -area $::env(IMAGE_AREA) -width 640 $::env(IMAGE_FILE)
+    } else {
+      save_image -width 640 $::env(IMAGE_FILE)
+    }
     return
   }
 

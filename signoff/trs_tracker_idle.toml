@@ -17,12 +17,13 @@ patience = 3
 #  Layout under measurement
 # ----------------------------------------------------------------------
 
-# Release 1.1 is measured with -D synth=build/eco/synth/trs_tracker.v and
-# the def and gds of build/flow/results/asap7/trs_tracker/eco
+# Release 1.4, the metal change on the 1.3 base. The base alone is
+# measured with -D synth=build/synth_base/trs_tracker.v and the def and
+# gds of build/flow/results/asap7/trs_tracker/base.
 [vars]
 synth = "build/synth/trs_tracker.v"
-def   = "build/flow/results/asap7/trs_tracker/base/6_final.def"
-gds   = "build/flow/results/asap7/trs_tracker/base/6_final.gds"
+def   = "build/flow/results/asap7/trs_tracker/metal14/6_final.def"
+gds   = "build/flow/results/asap7/trs_tracker/metal14/6_final.gds"
 
 [files]
 synth = "$synth"
