@@ -18,12 +18,12 @@ ECO_THREADS   ?= 8
 ECO_LAYERS    := M2-M4
 ECO_WINDOW_UM := 20
 
-ECO_INPUTS = $(ECO_BASE_DEF) $(FLOW_RESULTS)/6_final.odb $(ECO_TABLE) eco/save_obstructions.tcl \
+ECO_INPUTS = $(ECO_BASE_DEF) $(FLOW_RESULTS)/6_final.odb $(ECO_TABLE) eco/save_base.tcl \
   eco/route_patch.tcl eco/load_patch.tcl scripts/eco_splice.py $(FLOW_LEFS)
 
 ECO_ENV = ECO_LEFS="$(FLOW_LEFS)" ECO_TABLE=$(ECO_TABLE) ECO_BASE_DEF=$(ECO_BASE_DEF) \
   ECO_OUT_DIR=$(ECO_RESULTS) ECO_WINDOW_UM=$(ECO_WINDOW_UM) ECO_THREADS=$(ECO_THREADS) \
-  ECO_LAYERS=$(ECO_LAYERS) ECO_OBSTRUCTIONS=$(ECO_RESULTS)/obstructions.tcl
+  ECO_LAYERS=$(ECO_LAYERS) ECO_BASE_SETTINGS=$(ECO_RESULTS)/base_settings.tcl
 
 # The final report runs without the base's repair hook, which would
 # resize and add cells
@@ -55,9 +55,9 @@ eco-run:
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/trs_tracker/$(ECO_VARIANT) \
 	  $(FLOW_WORK)/objects/asap7/trs_tracker/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OBSTRUCTIONS=$(ECO_RESULTS)/obstructions.tcl \
-	  $(FLOW_TOOL) -threads $(ECO_THREADS) -exit eco/save_obstructions.tcl \
-	  > $(ECO_LOGS)/6_eco_obstructions.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_obstructions.log; exit 1; }
+	ECO_BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_BASE_SETTINGS=$(ECO_RESULTS)/base_settings.tcl \
+	  $(FLOW_TOOL) -threads $(ECO_THREADS) -exit eco/save_base.tcl \
+	  > $(ECO_LOGS)/6_eco_base.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_base.log; exit 1; }
 	$(ECO_ENV) $(FLOW_TOOL) -threads $(ECO_THREADS) -exit eco/route_patch.tcl \
 	  > $(ECO_LOGS)/6_eco_route.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_route.log; exit 1; }
 	grep -E '^ECO:|DRT-9910|DRT-0199.*= [0-9]+\.$$' $(ECO_LOGS)/6_eco_route.log | tail -12
