@@ -531,7 +531,123 @@ an output), the crossing of the shared ``test_mode`` net, which is
 constant in both modes, and the power, estimated at 0.23 to 0.30 mW at
 TT for the spare flops and gates clocked in functional mode.
 
-5 Cases not yet worked through
+5 Metal change of release 1.4
+=============================
+
+Release 1.4 answers a write to a read-only register with ERROR and
+moves the revision to 0x02 by a metal-only change on the 1.3 layout
+(specification 6.10). Before the patched layout, the changed interface
+and specification and the patch table were reviewed against the
+requirements alone. The cases worked were a write to each read-only
+register in each ``htrans`` and ``hsize`` case, a read and a write right
+after a refused write, a transfer during an ERROR response, ``hready``
+low, a fabric reset in the data phase, the revision bits in the
+four-state check, hold on the new paths at FF and the spare coverage
+left for the next change. The patch term was compared with the RTL term
+of 6.10 for every combination of address, ``htrans``, ``hsize``,
+``hwrite``, ``hsel``, ``hready`` and the reset, under three readings of
+the 1.3 address decode, with no difference. Two findings were judged
+serious. The table gives each finding against the reviewed draft, its
+fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The draft took the address bits from their input buffers, ahead
+       of the hold buffers that 1.3 put in front of ``data_addr``, so
+       ``haddr[5]`` reached ``error_wait`` through two SLVT gates with
+       no padding. The first patched layout read +8.7 ps of hold at FF on
+       that path (flow extraction), against +16.9 ps for the register in
+       1.3.
+     - serious
+     - The spares take each address bit after its first hold buffer, as
+       ``data_addr`` does (6.10, patch table).
+     - sign-off ``slack`` (hold at FF in both modes); the changed-path
+       table of the release 1.4 run record
+   * - R2
+     - Holding only M5 to M9 and V4 to V9 does not show that no cell
+       moved or was added, and the draft named the changed layers as M2
+       to M4 and their vias, leaving out V1 to the pins.
+     - serious
+     - The ECO configuration keeps ``base_layers`` (every cell and fill
+       in its place) and ports, clock tree, pins, pin order and outline,
+       with goals of zero cells added, removed, moved or resized. The
+       ECO stage runs no placement or repair step, and the final report
+       runs without the base's repair hook. 6.10 names M1 to M4 and V1
+       to V3 as the layers that may change. None of the 14 nets had
+       wiring above M4 in 1.3.
+     - sign-off ``frozen`` and ``goals``
+   * - R3
+     - Group ``regs_03`` loses its NAND2, NOR2, AOI22, XOR2 and inverter,
+       so cells beside it may stand beyond D of a free spare of those
+       types.
+     - moderate
+     - The spare list marks each spare free or used, and the spare check
+       measures the distance to free spares and counts the cells beyond
+       D as a limit of 1.4.
+     - the spare check on the routed 1.4 layout
+   * - R4
+     - 6.10 could be read with ``net2503`` as ``haddr[5]``, which would
+       refuse writes to ``CTX_ENABLE`` and ``FILTER``.
+     - minor
+     - 6.10 names each net with its address bit.
+     - sign-off ``equiv`` against the synthesized 1.4 RTL; the bench's
+       writes to every register
+   * - R5
+     - A fabric reset in the first cycle of a refused write's ERROR
+       response ends the response after one cycle, which 6.1 did not
+       say (the same holds for an unmapped transfer in 1.3).
+     - minor
+     - 6.1 and the interface's table of orderings state that a
+       response in progress ends at the first edge of the reset.
+     - by reasoning from the reset of both response registers
+   * - R6
+     - Two register slaves in ``rtl/`` would leave it unclear which one
+       the base is built from and which one is proved.
+     - moderate
+     - ``rtl/`` holds the 1.4 RTL alone; the change is kept as a patch
+       that the build undoes on a copy to synthesize the 1.3 base,
+       whose netlist (``85848b434f7e``) and routed DEF are checked
+       against release 1.3.
+     - the base synthesis and the DEF checksum in ``make signoff``;
+       ``equiv-placed`` proves the placed base against the 1.3 sources
+   * - R7
+     - Capture expectations of 1.3 would differ for a captured write to
+       a read-only word.
+     - minor
+     - The project has no test patterns (6.5); the chains are unchanged.
+     - the scan shift simulation of the patched netlist
+   * - R8
+     - A branch on M2 to M4 from the load side of a net that jogs on M5
+       could break an antenna rule that no diode can mend.
+     - minor
+     - The branches start from nets that have no wiring above M3.
+     - sign-off ``antenna`` (the kit has no antenna rules, so it is not
+       applicable)
+   * - R9
+     - The interface gave the refusal rule in three places, and software
+       that clears a counter by writing it now gets a bus fault.
+     - minor
+     - The interface names section 1.4 for the response, and the
+       integration notes give the software-visible change.
+     - the integration notes, section 14
+
+The review found sound the patch term against the RTL for every input,
+the responses of every mapped word, IDLE and BUSY transfers, a read or
+a write in either cycle of an ERROR response, ``hready`` low for one or
+more cycles, the four-state behaviour of the new gates in reset (known
+after one edge), the revision bits as constants from time 0, the
+equivalence argument with ``write_phase`` unchanged, and the setup of
+the fabric paths (about 1.3 ns of budget).
+
+6 Cases not yet worked through
 ==============================
 
 

@@ -7,6 +7,6 @@ foreach lef $::env(ECO_LEFS) {
 }
 read_def $::env(ECO_PATCHED_DEF)
 
-# Routing obstructions of the base database, which the DEF lacks
-source $::env(ECO_OBSTRUCTIONS)
+# Routing obstructions and layers of the base database, which the DEF lacks
+source $::env(ECO_BASE_SETTINGS)
 write_db $::env(ECO_ODB)

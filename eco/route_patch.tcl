@@ -14,7 +14,7 @@ foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
 read_def $::env(ECO_BASE_DEF)
-source $::env(ECO_OBSTRUCTIONS)
+source $::env(ECO_BASE_SETTINGS)
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
