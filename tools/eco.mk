@@ -99,7 +99,7 @@ eco-timing:
 	    || { tail -20 $(ECO_TIMING_DIR)/base_$${mode}_$$corner.log; exit 1; }; \
 	  ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_RUN=$(ECO_TIMING_RUN) ECO_MODE=$$mode ECO_CORNER=$$corner \
 	    ECO_REPORT=$(ECO_TIMING_DIR)/eco_$${mode}_$$corner.txt ECO_SPARES="$(ECO_SPARES_USED) $(ECO_DRIVERS)" \
-	    ECO_TIES="spare_revision_0 spare_revision_1" \
+	    ECO_TIES="u_regs.g_revision[0].u_bit.g_high.u_revision_tie u_regs.g_revision[1].u_bit.g_low.u_revision_tie" \
 	    $(FLOW_TOOL) -threads 4 -exit scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/eco_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(ECO_TIMING_DIR)/eco_$${mode}_$$corner.log; exit 1; }; \
 	done; done
@@ -116,6 +116,6 @@ ECO_IMAGE_NETS := eco_* _068199_ _068201_ net24542 net24547 net24549 net25249 sp
 
 eco-image:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_RESULTS)/6_final.def LEF_FILES="$(FLOW_LEFS)" \
-	  IMAGE_FILE=doc/layout_metal_1_4.png IMAGE_MARK="$(ECO_SPARES_USED) spare_revision_0 spare_revision_1" \
+	  IMAGE_FILE=doc/layout_metal_1_4.png IMAGE_MARK="$(ECO_SPARES_USED) u_regs.g_revision*0*.u_revision_tie u_regs.g_revision*1*.u_revision_tie" \
 	  IMAGE_NETS="$(ECO_IMAGE_NETS)" IMAGE_AREA="0 4 24 38" $(FLOW_GUI_TOOL) -exit scripts/layout_image.tcl \
 	  > $(ECO_LOGS)/6_eco_image.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_image.log; exit 1; }
