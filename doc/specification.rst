@@ -1126,7 +1126,8 @@ net and does not fold the value, and the flow's tie repair, which works
 on the LVT ties, leaves them alone. The layout places a tie of the other
 value beside each bit, locks both and keeps both. A metal change flips a
 bit by moving the one connection of the bit's net from its cell's output
-to its neighbour's. Bits 31:8 are constants of the read multiplexer and
+to its neighbour's, or to the tie of another bit of the other value
+beside it (6.10). Bits 31:8 are constants of the read multiplexer and
 stay 0x54524B.
 
 **Leakage and power.** The spare gates are unconnected or tied, so
@@ -1193,10 +1194,16 @@ Spare                        Function
 
 The group stands 3.2 um from the centre of the cells that it joins, the
 nearest of the 118. ``error_wait``'s data pin and the ``error_resp`` OR
-move from ``_068201_`` to ``refused_d``. Revision bits 0 and 1 move from
-their ties to ``spare_revision_0`` (``TIELOx1``) and
-``spare_revision_1`` (``TIEHIx1``) beside them. The patch touches 14
-nets (five new) in 22 connections, listed with a reason each in
+move from ``_068201_`` to ``refused_d``. Revision bits 0 and 1 exchange
+their ties, which stand 0.3 um apart: the ``TIEHIx1`` of bit 0 drives
+bit 1 and the ``TIELOx1`` of bit 1 drives bit 0, so ``ID[7:0]`` reads
+0x02. Taking the neighbours ``spare_revision_0`` and
+``spare_revision_1`` instead would give the same value, but would bring
+two unconnected cells into the netlist and leave two out of it, which
+the sign-off's frozen check counts as cells added and removed although
+no cell changes. The exchange keeps every tie in use and leaves the
+neighbours free for a later revision. The patch touches 14 nets (five
+new) in 20 connections, listed with a reason each in
 ``eco/metal_1_4.tsv``.
 
 **Layers.** The patch is routed on M2 to M4, with V1 down to the pins

@@ -27,7 +27,5 @@ spare_regs_03_nand2_0	B	spare_regs_03_low	eco_read_only_write_n	second refusal, 
 spare_regs_03_nand2_0	Y	-	eco_refused	the 1.4 refusal term: unmapped transfer or write to a read-only word, out of reset
 u_regs.error_wait$_SDFF_PP0_	D	_068201_	eco_refused	error_wait loads the 1.4 term
 _124764_	B	_068201_	eco_refused	the OR into error_resp takes the 1.4 term
-u_regs.g_revision[0].u_bit.g_high.u_revision_tie	H	u_regs.g_revision[0].u_bit.value	-	revision bit 0 leaves its TIEHI
-spare_revision_0	L	-	u_regs.g_revision[0].u_bit.value	and takes the TIELO beside it: bit 0 reads 0
-u_regs.g_revision[1].u_bit.g_low.u_revision_tie	L	u_regs.g_revision[1].u_bit.value	-	revision bit 1 leaves its TIELO
-spare_revision_1	H	-	u_regs.g_revision[1].u_bit.value	and takes the TIEHI beside it: bit 1 reads 1
+u_regs.g_revision[0].u_bit.g_high.u_revision_tie	H	u_regs.g_revision[0].u_bit.value	u_regs.g_revision[1].u_bit.value	bits 0 and 1 exchange their ties, 0.3 um apart: the TIEHI of bit 0 now drives bit 1, which reads 1
+u_regs.g_revision[1].u_bit.g_low.u_revision_tie	L	u_regs.g_revision[1].u_bit.value	u_regs.g_revision[0].u_bit.value	and the TIELO of bit 1 drives bit 0, which reads 0; both ties stay in use and spare_revision_0 and 1 stay free

@@ -26,6 +26,7 @@ GROUP_CELL    = re.compile(r"^spare_([A-Za-z0-9]+)_(\d{2})_(.+)$")
 NUMBERED      = re.compile(r"^(.+)_(\d+)$")
 REVISION_TIE  = re.compile(r"^u_regs[./]g_revision\[(\d+)\][./]u_bit[./]g_(high|low)[./]u_revision_tie$")
 REVISION_PAIR = re.compile(r"^spare_revision_(\d+)$")
+REVISION_NET  = re.compile(r"^u_regs[./]g_revision\[(\d+)\][./]u_bit[./]value$")
 FLOP          = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 REPEATER      = re.compile(r"^(BUF|INV|CKINV|CKBUF|HB)")
 
@@ -831,11 +832,21 @@ def check_flops(layout, report, chains):
 # -------------------------------------------------------------------------
 
 
+def bit_net(net):
+    match = REVISION_NET.match(plain(net)) if net else None
+    return int(match.group(1)) if match else None
+
+
+def is_revision_cell(name):
+    return REVISION_TIE.match(plain(name)) is not None or REVISION_PAIR.match(plain(name)) is not None
+
+
 def check_revision(layout, report, revision):
     design = layout.design
     faults = []
     value = 0
     moved = []
+    bit_nets = {bit_net(net): net for net in design.nets if bit_net(net) is not None}
     bits = sorted(layout.revision)
     if bits != list(range(8)):
         faults.append("bits found %s" % bits)
@@ -865,24 +876,37 @@ def check_revision(layout, report, revision):
         else:
             faults.append("bit %d or its neighbour unplaced" % bit)
 
-        # The bit reads the one of the two that drives a load; a metal
-        # change moves the load from the bit's tie to its neighbour
-        driving = []
-        for cell in (name, pair):
-            pin = output_pin(layout.master(cell))
-            net = design.net_of[cell].get(pin)
-            if net is not None and any(member != (cell, pin) for member in design.nets.get(net, [])):
-                driving.append(cell)
-        if len(driving) != 1:
-            faults.append("bit %d driven by %d of its two ties" % (bit, len(driving)))
+        # The bit's net, named after the bit, is driven by one revision tie
+        # that stands beside the bit's own: its own, its neighbour of the
+        # other value, or another bit's tie, which a metal change may take
+        net = bit_nets.get(bit)
+        drivers = layout.drivers(net) if net else []
+        if len(drivers) != 1 or not is_revision_cell(drivers[0][0]):
+            faults.append("bit %d net %s driven by %s" % (bit, net, [plain(d[0]) for d in drivers][:2]))
             continue
-        value |= int(layout.master(driving[0]).name.startswith("TIEHI")) << bit
-        if driving[0] == pair:
+        driver = drivers[0][0]
+        if driver in layout.centre and name in layout.centre \
+                and manhattan(layout.centre[driver], layout.centre[name]) > NEIGHBOUR:
+            faults.append("bit %d driven by %s, %.2f um from its tie" % (
+                bit, layout.where(driver), manhattan(layout.centre[driver], layout.centre[name])))
+        if not any(member != drivers[0] for member in design.nets.get(net, [])):
+            faults.append("bit %d net %s has no load" % (bit, net))
+        value |= int(layout.master(driver).name.startswith("TIEHI")) << bit
+        if driver != name:
             moved.append(bit)
+
+    # Revision cells that drive no bit are open
+    driving = {layout.drivers(net)[0][0] for net in bit_nets.values() if layout.drivers(net)}
+    for cell in [tie for ties in layout.revision.values() for tie, _ in ties] + list(layout.pairs.values()):
+        pin = output_pin(layout.master(cell))
+        net = design.net_of[cell].get(pin)
+        if cell not in driving and net is not None and any(member != (cell, pin) for member in design.nets.get(net, [])):
+            faults.append("%s %s drives %s" % (layout.where(cell), pin, net))
     report.result("revision", not faults and value == revision,
-                  "%d revision bits read 0x%02X, expected 0x%02X, bits %s on their neighbours; each bit's tie and "
-                  "its neighbour of the other value within %.1f um (Manhattan), one driving the bit and the other "
-                  "open %s" % (len(bits), value, revision, moved, NEIGHBOUR, faults[:3]))
+                  "%d revision bits read 0x%02X, expected 0x%02X, bits %s on another tie; each bit's tie with a "
+                  "neighbour of the other value, each bit's net driven by one revision tie, all within %.1f um "
+                  "(Manhattan) of the bit's own, the other ties open %s"
+                  % (len(bits), value, revision, moved, NEIGHBOUR, faults[:3]))
 
 
 # -------------------------------------------------------------------------
