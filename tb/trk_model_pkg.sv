@@ -130,6 +130,32 @@ package trk_model_pkg;
             cfg.corr_shift[3:0], cfg.gain_shift[3:0]};
   endfunction
 
+  // -----------------------------------------------------------------------
+  //  Register slave responses
+  // -----------------------------------------------------------------------
+
+  localparam bit [31:0] REGISTER_ID         = 32'h54524B02;
+  localparam bit [11:0] REGISTER_RW_FIRST   = 12'h004;
+  localparam bit [11:0] REGISTER_RW_LAST    = 12'h010;
+  localparam bit [11:0] REGISTER_LAST       = 12'h030;
+
+  function automatic bit register_mapped(bit [11:0] addr);
+    return addr[1:0] == 2'b00 && addr <= REGISTER_LAST;
+  endfunction
+
+  function automatic bit register_read_only(bit [11:0] addr);
+    return register_mapped(addr) && (addr < REGISTER_RW_FIRST || addr > REGISTER_RW_LAST);
+  endfunction
+
+  // A taken transfer gets the two-cycle ERROR response and changes nothing
+  // when its word is unmapped or its size is not a word, and from release
+  // 1.4 also when it writes a read-only register
+  function automatic bit transfer_refused(bit [11:0] addr, bit [2:0] size, bit write);
+    if (!register_mapped(addr) || size != 3'b010)
+      return 1'b1;
+    return write && register_read_only(addr);
+  endfunction
+
   function automatic tap_word_t empty_tap();
     tap_word_t word;
     word.delay  = 0;

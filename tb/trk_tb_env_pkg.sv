@@ -24,7 +24,7 @@ package trk_tb_env_pkg;
   localparam bit [11:0] ADDR_MON_MATCH  = 12'h028;
   localparam bit [11:0] ADDR_MON_UPDATE = 12'h02C;
   localparam bit [11:0] ADDR_MON_WAIT   = 12'h030;
-  localparam bit [31:0] ID_VALUE        = 32'h54524B01;
+  localparam bit [31:0] ID_VALUE        = REGISTER_ID;
   localparam bit [31:0] THRESHOLD_RESET = 32'h00002040;
   localparam bit [31:0] FILTER_RESET    = 32'h00043232;
   localparam int CORE_RESET_MIN = 16;
@@ -105,6 +105,7 @@ package trk_tb_env_pkg;
     bit [31:0] data;
     bit        cancel;
     int        wait_cycles;
+    bit        write_high;
     int        id;
   } ahb_command_t;
 
@@ -194,12 +195,17 @@ package trk_tb_env_pkg;
     trk_model    model;
     trk_random   rng;
     trk_random   junk_rng;
+    trk_random   register_rng;
     trk_random   ready_rng;
     trk_channel  channel [CONTEXTS];
 
+    // Directed checks of one behaviour, named in their failure lines
+    string       section       = "";
+    int          section_start = 0;
+
     function void fail(string message);
       failures++;
-      if (failures <= 40)
+      if (failures <= 40 || (section != "" && failures - section_start <= 6))
         $display("BENCH FAIL: %s (core cycle %0d, fab cycle %0d, %0t)", message, core_cycle,
                  fab_cycle, $time);
     endfunction
@@ -806,10 +812,6 @@ package trk_tb_env_pkg;
       end
     endfunction
 
-    function bit mapped(bit [11:0] addr);
-      return addr[1:0] == 2'b00 && addr <= ADDR_MON_WAIT;
-    endfunction
-
     // Expected read data and the bits that are known
     function void expected_read(bit [11:0] addr, output bit [31:0] value,
                                 output bit [31:0] mask);
@@ -873,7 +875,7 @@ package trk_tb_env_pkg;
 
     function int ahb_push(int kind, bit [11:0] addr, bit [31:0] data = 32'h0,
                           bit [2:0] size = 3'b010, bit sel = 1'b1, bit cancel = 1'b0,
-                          int wait_cycles = 0);
+                          int wait_cycles = 0, bit write_high = 1'b0);
       ahb_command_t cmd;
       cmd.kind        = kind;
       cmd.sel         = sel;
@@ -882,6 +884,7 @@ package trk_tb_env_pkg;
       cmd.data        = data;
       cmd.cancel      = cancel;
       cmd.wait_cycles = wait_cycles;
+      cmd.write_high  = write_high;
       cmd.id          = ahb_next_id;
       ahb_next_id++;
       ahb_queue.push_back(cmd);
@@ -921,8 +924,9 @@ package trk_tb_env_pkg;
       end
       if (fab_reset_seen && outputs_judged) begin
         if (hreadyout !== want_ready || hresp !== want_resp)
-          fail($sformatf("AHB response hreadyout %b hresp %b, expected %b %b (addr %03h)",
-                         hreadyout, hresp, want_ready, want_resp, ahb_data_cmd.addr));
+          fail($sformatf("AHB response hreadyout %b hresp %b, expected %b %b (addr %03h%s)",
+                         hreadyout, hresp, want_ready, want_resp, ahb_data_cmd.addr,
+                         section == "" ? "" : {", ", section}));
         if (!read_phase && hrdata !== 32'h0)
           fail($sformatf("hrdata %08h outside a read data phase", hrdata));
         if ($isunknown(hrdata))
@@ -949,8 +953,9 @@ package trk_tb_env_pkg;
             if (ahb_data_real && !ahb_data_error && ahb_data_cmd.kind == AHB_READ) begin
               expected_read(ahb_data_cmd.addr, want, mask);
               if (outputs_judged && ((hrdata ^ want) & mask) != 32'h0)
-                fail($sformatf("read of %03h gave %08h, expected %08h under mask %08h",
-                               ahb_data_cmd.addr, hrdata, want, mask));
+                fail($sformatf("read of %03h gave %08h, expected %08h under mask %08h%s",
+                               ahb_data_cmd.addr, hrdata, want, mask,
+                               section == "" ? "" : {" (", section, ")"}));
               if (ahb_data_cmd.addr == ADDR_COMMIT && hrdata[0] == 1'b0 && commit_in_flight) begin
                 commit_in_flight = 1'b0;
                 if (clear_outstanding && !clear_optional) begin
@@ -985,7 +990,8 @@ package trk_tb_env_pkg;
             ahb_data_real            = ahb_addr_cmd.sel &&
                                        (ahb_addr_cmd.kind == AHB_READ || ahb_addr_cmd.kind == AHB_WRITE);
             ahb_data_error           = ahb_data_real &&
-                                       !(mapped(ahb_addr_cmd.addr) && ahb_addr_cmd.size == 3'b010);
+                                       transfer_refused(ahb_addr_cmd.addr, ahb_addr_cmd.size,
+                                                        ahb_addr_cmd.kind == AHB_WRITE);
             ahb_data_second          = 1'b0;
           end
         end else begin
@@ -1028,8 +1034,8 @@ package trk_tb_env_pkg;
         hsel   = ahb_addr_cmd.sel;
         haddr  = ahb_addr_cmd.addr;
         hsize  = ahb_addr_cmd.size;
-        hwrite = ahb_addr_cmd.kind == AHB_WRITE ||
-                  (ahb_addr_cmd.kind != AHB_READ && junk_rng.chance(50));
+        hwrite = ahb_addr_cmd.kind == AHB_WRITE || (ahb_addr_cmd.kind != AHB_READ &&
+                                                     (ahb_addr_cmd.write_high || junk_rng.chance(50)));
         case (ahb_addr_cmd.kind)
           AHB_IDLE: htrans = 2'b00;
           AHB_BUSY: htrans = 2'b01;
@@ -3241,6 +3247,50 @@ package trk_tb_env_pkg;
           fail($sformatf("first commit after the fabric reset has tag %0d", status_tag));
       end
       ready_mode = READY_ALWAYS;
+
+      wait_drain();
+      reset_during_error(cfg);
+    endtask
+
+    // Fabric reset whose first low edge ends an ERROR response in its first
+    // or its second cycle, with a read of ID offered behind it that must not
+    // be taken, then a refused write in the first cycle after the reset
+    task reset_during_error(model_config_t cfg);
+      bit [11:0] target [4] = '{ADDR_STATUS, 12'h044, ADDR_MON_WAIT, ADDR_ID};
+      int        id;
+      int        waited;
+      bit        second;
+
+      foreach (target[n]) begin
+        second = n % 2 == 1;
+        begin_section($sformatf("fabric reset in ERROR cycle %0d of %03h", second ? 2 : 1, target[n]));
+        id = ahb_push(AHB_WRITE, target[n], 32'hFFFF_FFFF);
+        void'(ahb_push(AHB_READ, ADDR_ID));
+        waited = 0;
+        while (!(ahb_data_active && ahb_data_cmd.id == id && ahb_data_second == second) &&
+               waited < 20) begin
+          @(fab_rise);
+          waited++;
+        end
+        if (waited >= 20)
+          fail("bench: the ERROR response to cut never came");
+        fab_rst_n = 1'b0;
+        repeat (FAB_RESET_MIN) @(fab_rise);
+        fab_rst_n = 1'b1;
+        @(fab_rise);
+        ahb_queue.delete();
+
+        void'(ahb_push(AHB_WRITE, target[n], 32'hFFFF_FFFF));
+        void'(ahb_push(AHB_READ, ADDR_ID));
+        void'(ahb_push(AHB_READ, ADDR_CTX_ENABLE));
+        void'(ahb_push(AHB_READ, ADDR_THRESHOLD));
+        void'(ahb_push(AHB_READ, ADDR_FILTER));
+        void'(ahb_push(AHB_READ, ADDR_COMMIT));
+        ahb_wait_all();
+        end_section();
+      end
+
+      commit_config(cfg);
     endtask
 
     // =======================================================================
@@ -3380,6 +3430,264 @@ package trk_tb_env_pkg;
     endtask
 
     // =======================================================================
+    //  Test: regs, writes to read-only registers
+    // =======================================================================
+
+    bit [11:0] read_only_addr [9] = '{ADDR_ID, ADDR_STATUS, ADDR_ERRORS, ADDR_ABSORBED, ADDR_DROPPED,
+                                      ADDR_REPORTS, ADDR_MON_MATCH, ADDR_MON_UPDATE, ADDR_MON_WAIT};
+    bit [11:0] writable_addr [3]  = '{ADDR_CTX_ENABLE, ADDR_THRESHOLD, ADDR_FILTER};
+    bit [11:0] unmapped_addr [6]  = '{12'h034, 12'h03C, 12'h100, 12'h404, 12'h810, 12'hFFC};
+    bit [31:0] read_only_seen [9];
+
+    function void begin_section(string name);
+      section       = name;
+      section_start = failures;
+    endfunction
+
+    function void end_section();
+      $display("%s: %s, %0d failures", test_name, section, failures - section_start);
+      section = "";
+    endfunction
+
+    task snapshot_read_only();
+      foreach (read_only_addr[r])
+        ahb_read(read_only_addr[r], read_only_seen[r]);
+    endtask
+
+    // Every register once more: the read-only ones against the snapshot, the
+    // others against the model
+    task check_unchanged();
+      int ids [9];
+      int id;
+      foreach (read_only_addr[r])
+        ids[r] = ahb_push(AHB_READ, read_only_addr[r]);
+      foreach (writable_addr[r])
+        id = ahb_push(AHB_READ, writable_addr[r]);
+      id = ahb_push(AHB_READ, ADDR_COMMIT);
+      ahb_wait_all();
+      foreach (read_only_addr[r]) begin
+        if (ahb_result[ids[r]] != read_only_seen[r])
+          fail($sformatf("register %03h reads %08h after refused writes, %08h before (%s)",
+                         read_only_addr[r], ahb_result[ids[r]], read_only_seen[r], section));
+        ahb_forget(ids[r]);
+      end
+    endtask
+
+    // Reads of one read-only register that must all give the snapshot
+    task check_reads(int ids [$], int index);
+      foreach (ids[n]) begin
+        if (ahb_result[ids[n]] != read_only_seen[index])
+          fail($sformatf("register %03h reads %08h next to a refused write, %08h before (%s)",
+                         read_only_addr[index], ahb_result[ids[n]], read_only_seen[index], section));
+        ahb_forget(ids[n]);
+      end
+    endtask
+
+    // Write data that differs from the register in every bit, or at random
+    function bit [31:0] refused_data(int index);
+      return register_rng.chance(70) ? ~read_only_seen[index] : 32'(register_rng.next());
+    endfunction
+
+    task refused_writes();
+      int        id;
+      int        reads [$];
+      int        next;
+      bit [11:0] writable;
+      bit [11:0] unmapped;
+      bit [31:0] value;
+      bit [31:0] commit_word;
+      int        polls;
+
+      // Identity
+      begin_section("ID of release 1.4");
+      ahb_read(ADDR_ID, value);
+      if (value != ID_VALUE)
+        fail($sformatf("ID reads %08h, expected %08h", value, ID_VALUE));
+      end_section();
+
+      // Reads stay OKAY
+      begin_section("reads of the read-only registers");
+      foreach (read_only_addr[r])
+        id = ahb_push(AHB_READ, read_only_addr[r]);
+      ahb_wait_all();
+      snapshot_read_only();
+      foreach (read_only_addr[r])
+        if (read_only_addr[r] != ADDR_ID && read_only_seen[r] == 32'h0)
+          fail($sformatf("bench: register %03h reads 0 before the refused writes", read_only_addr[r]));
+      end_section();
+
+      // One refused write at a time
+      begin_section("refused write alone");
+      foreach (read_only_addr[r]) begin
+        reads.delete();
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r));
+        ahb_wait_all();
+        reads.push_back(ahb_push(AHB_READ, read_only_addr[r]));
+        ahb_wait_all();
+        check_reads(reads, r);
+      end
+      check_unchanged();
+      end_section();
+
+      // Reads just before, during the ERROR and just after it, the last one
+      // cancelled in the second ERROR cycle and presented again
+      begin_section("refused write back to back with reads");
+      foreach (read_only_addr[r]) begin
+        reads.delete();
+        reads.push_back(ahb_push(AHB_READ, read_only_addr[r]));
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r));
+        reads.push_back(ahb_push(AHB_READ, read_only_addr[r]));
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r));
+        reads.push_back(ahb_push(AHB_READ, read_only_addr[r], 32'h0, 3'b010, 1'b1, 1'b1));
+        ahb_wait_all();
+        check_reads(reads, r);
+      end
+      check_unchanged();
+      end_section();
+
+      // Writable register just before and just after
+      begin_section("refused write after a writable register");
+      foreach (read_only_addr[r]) begin
+        reads.delete();
+        writable = writable_addr[r % 3];
+        id = ahb_push(AHB_WRITE, writable, register_rng.next());
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r));
+        id = ahb_push(AHB_READ, writable);
+        reads.push_back(ahb_push(AHB_READ, read_only_addr[r]));
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r));
+        id = ahb_push(AHB_WRITE, writable_addr[(r + 1) % 3], register_rng.next());
+        id = ahb_push(AHB_READ, writable_addr[(r + 1) % 3]);
+        ahb_wait_all();
+        check_reads(reads, r);
+      end
+      check_unchanged();
+      end_section();
+
+      // Address phase held while another slave stretches its data phase
+      begin_section("refused write held by hready low");
+      foreach (read_only_addr[r]) begin
+        reads.delete();
+        id = ahb_push(AHB_IDLE, read_only_addr[r], 32'h0, 3'b010, 1'b0);
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r), 3'b010, 1'b1, 1'b0, 1 + r % 3);
+        reads.push_back(ahb_push(AHB_READ, read_only_addr[r]));
+        id = ahb_push(AHB_WRITE, writable_addr[r % 3], register_rng.next(), 3'b010, 1'b0);
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r), 3'b010, 1'b1, 1'b0, 2);
+        id = ahb_push(AHB_WRITE, writable_addr[r % 3], register_rng.next(), 3'b010, 1'b1, 1'b0, 1);
+        id = ahb_push(AHB_READ, writable_addr[r % 3]);
+        ahb_wait_all();
+        check_reads(reads, r);
+      end
+      check_unchanged();
+      end_section();
+
+      // Another ERROR just before and just after
+      begin_section("refused write next to another ERROR");
+      foreach (read_only_addr[r]) begin
+        reads.delete();
+        next     = (r + 1) % 9;
+        unmapped = unmapped_addr[r % 6];
+        id = ahb_push(AHB_WRITE, unmapped, register_rng.next());
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r));
+        id = ahb_push(AHB_READ, unmapped);
+        reads.push_back(ahb_push(AHB_READ, read_only_addr[r]));
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r));
+        id = ahb_push(AHB_WRITE, read_only_addr[next], refused_data(next));
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r), 3'(r % 2));
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r));
+        reads.push_back(ahb_push(AHB_READ, read_only_addr[r]));
+        ahb_wait_all();
+        check_reads(reads, r);
+      end
+      check_unchanged();
+      end_section();
+
+      // Writes that take effect, commits of the active configuration included
+      begin_section("writable registers among refused writes");
+      foreach (writable_addr[w]) begin
+        id = ahb_push(AHB_WRITE, writable_addr[w], register_rng.next());
+        id = ahb_push(AHB_WRITE, read_only_addr[3 * w], refused_data(3 * w));
+        id = ahb_push(AHB_READ, writable_addr[w]);
+      end
+      ahb_wait_all();
+      check_unchanged();
+      id = ahb_push(AHB_WRITE, ADDR_CTX_ENABLE, active_cfg.ctx_enable);
+      id = ahb_push(AHB_WRITE, ADDR_ID, refused_data(0));
+      id = ahb_push(AHB_WRITE, ADDR_THRESHOLD, threshold_register(active_cfg));
+      id = ahb_push(AHB_WRITE, ADDR_STATUS, refused_data(1));
+      id = ahb_push(AHB_WRITE, ADDR_FILTER, filter_register(active_cfg));
+      id = ahb_push(AHB_WRITE, ADDR_MON_WAIT, refused_data(8));
+      commit_word = 32'h0000_0001;
+      id = ahb_push(AHB_WRITE, ADDR_COMMIT, commit_word);
+      id = ahb_push(AHB_WRITE, ADDR_STATUS, refused_data(1));
+      id = ahb_push(AHB_READ, ADDR_COMMIT);
+      ahb_wait_all();
+      wait_commit_done(polls);
+      wait_status(1'b1, reg_tag_written);
+      note_commit(active_cfg);
+      snapshot_read_only();
+      if (read_only_seen[1] != status_word())
+        fail($sformatf("STATUS %08h after a commit among refused writes, expected %08h",
+                       read_only_seen[1], status_word()));
+      id = ahb_push(AHB_WRITE, ADDR_STATUS, refused_data(1));
+      id = ahb_push(AHB_WRITE, ADDR_COMMIT, commit_word);
+      id = ahb_push(AHB_READ, ADDR_COMMIT);
+      id = ahb_push(AHB_WRITE, ADDR_ID, refused_data(0));
+      ahb_wait_all();
+      wait_commit_done(polls);
+      wait_status(1'b1, reg_tag_written);
+      note_commit(active_cfg);
+      snapshot_read_only();
+      end_section();
+
+      // No transfer, or one to another slave, with hwrite high
+      begin_section("IDLE and BUSY with hwrite high");
+      foreach (read_only_addr[r]) begin
+        reads.delete();
+        id = ahb_push(AHB_IDLE, read_only_addr[r], 32'h0, 3'b010, 1'b1, 1'b0, 0, 1'b1);
+        id = ahb_push(AHB_BUSY, read_only_addr[r], 32'h0, 3'b010, 1'b1, 1'b0, 0, 1'b1);
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r), 3'b010, 1'b0);
+        reads.push_back(ahb_push(AHB_READ, read_only_addr[r]));
+        id = ahb_push(AHB_WRITE, read_only_addr[r], refused_data(r));
+        id = ahb_push(AHB_BUSY, read_only_addr[r], 32'h0, 3'b010, 1'b1, 1'b0, 0, 1'b1);
+        id = ahb_push(AHB_IDLE, read_only_addr[(r + 1) % 9], 32'h0, 3'b010, 1'b1, 1'b0, 0, 1'b1);
+        reads.push_back(ahb_push(AHB_READ, read_only_addr[r]));
+        ahb_wait_all();
+        check_reads(reads, r);
+      end
+      check_unchanged();
+      end_section();
+
+      // Random traffic over every word
+      begin_section("refused writes in random traffic");
+      for (int n = 0; n < 120; n++) begin
+        int choice;
+        int index;
+        int kind;
+        choice = register_rng.below(10);
+        index  = register_rng.below(9);
+        kind   = register_rng.chance(50) ? AHB_WRITE : AHB_READ;
+        case (choice)
+          0, 1, 2, 3: id = ahb_push(kind, read_only_addr[index], refused_data(index), 3'b010, 1'b1,
+                                    register_rng.chance(30), register_rng.below(3));
+          4, 5:       id = ahb_push(kind, writable_addr[index % 3], register_rng.next(), 3'b010, 1'b1,
+                                    register_rng.chance(30), register_rng.below(3));
+          6:          id = ahb_push(kind, unmapped_addr[index % 6], register_rng.next(), 3'b010, 1'b1,
+                                    register_rng.chance(30), register_rng.below(3));
+          7:          id = ahb_push(kind, read_only_addr[index], refused_data(index),
+                                    3'(register_rng.below(8)), 1'b1, register_rng.chance(30));
+          8:          id = ahb_push(kind, read_only_addr[index], refused_data(index), 3'b010, 1'b0);
+          default:    id = ahb_push(register_rng.chance(50) ? AHB_IDLE : AHB_BUSY, read_only_addr[index],
+                                    32'h0, 3'b010, 1'b1, 1'b0, register_rng.below(3), 1'b1);
+        endcase
+      end
+      ahb_wait_all();
+      check_unchanged();
+      end_section();
+
+      write_config_registers(active_cfg);
+    endtask
+
+    // =======================================================================
     //  Test: regs
     // =======================================================================
 
@@ -3421,7 +3729,7 @@ package trk_tb_env_pkg;
       end
       ahb_wait_all();
 
-      // Read-only registers ignore writes
+      // Read-only registers refuse writes
       for (int a = 0; a <= ADDR_MON_WAIT; a += 4) begin
         if (a == ADDR_CTX_ENABLE || a == ADDR_THRESHOLD || a == ADDR_FILTER || a == ADDR_COMMIT)
           continue;
@@ -3532,6 +3840,9 @@ package trk_tb_env_pkg;
         fail("model: overfilled contexts dropped nothing");
       check_status(1'b0);
 
+      // Writes to read-only registers while every counter is above 0
+      refused_writes();
+
       // rpt_ready held low: FIFO fills, filters and then admission stop
       ready_mode = READY_LOW;
       hold_start = core_cycle;
@@ -3598,10 +3909,11 @@ package trk_tb_env_pkg;
     function new(string test_name, int unsigned seed, real core_period);
       this.test_name   = test_name;
       this.core_period = core_period;
-      rng       = new(seed * 1000003 + test_name.len() * 7919 + test_name.getc(0));
-      junk_rng  = new(seed * 31 + 17);
-      ready_rng = new(seed * 131 + 5);
-      model     = new();
+      rng          = new(seed * 1000003 + test_name.len() * 7919 + test_name.getc(0));
+      junk_rng     = new(seed * 31 + 17);
+      register_rng = new(seed * 71 + 29);
+      ready_rng    = new(seed * 131 + 5);
+      model        = new();
       for (int c = 0; c < CONTEXTS; c++)
         channel[c] = new();
       active_cfg = make_config(32'h0, 0, 0, 0, 0, 0, 0, 0);
