@@ -80,8 +80,8 @@ eco-run:
 # distance, from the parasitics and constraints of two sign-off runs, one
 # of the base and one of the change
 ECO_TIMING_DIR      ?= build/eco_timing
-ECO_TIMING_BASE_RUN ?= build/signoff/full
-ECO_TIMING_RUN      ?= build/signoff/eco_full
+ECO_TIMING_BASE_RUN ?= build/signoff/base13
+ECO_TIMING_RUN      ?= build/signoff/full
 ECO_SPARES_USED     := spare_regs_03_nor2_0 spare_regs_03_xor2_0 spare_regs_03_aoi22_0 spare_regs_03_inv_0 \
                        spare_regs_03_nand2_0
 ECO_DRIVERS         := hold25486 hold24786 hold24779 hold24784 _124761_ _124763_
