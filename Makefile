@@ -24,7 +24,7 @@ VIEWS_REFERENCE_DIR := views/release_1_2
 FINAL_RESULTS   = $(ECO_RESULTS)
 FINAL_REVISION  = 0x02
 VIEWS_RESULTS   = $(ECO_RESULTS)
-WITHDRAWN_FILES = $(SYNTH_BASE_NETLIST) $(wildcard $(ECO_RESULTS)/*.v $(ECO_RESULTS)/*.def)
+WITHDRAWN_FILES = $(wildcard $(SYNTH_BASE_NETLIST) $(ECO_RESULTS)/*.v $(ECO_RESULTS)/*.def)
 
 include tools/synth.mk
 include tools/flow.mk
