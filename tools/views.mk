@@ -196,7 +196,7 @@ VIEWS_CHECK_ARGUMENTS = --def $(VIEWS_RESULTS)/6_final.def --netlist $(VIEWS_DIR
   --sdc $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_func.sdc --sdc-other $(VIEWS_CHECK_DIR)/$(VIEWS_DESIGN)_shift.sdc \
   --spef $(VIEWS_DIR)/$(VIEWS_DESIGN)_SS.spef $(VIEWS_DIR)/$(VIEWS_DESIGN)_FF.spef \
   --gds $(VIEWS_DIR)/$(VIEWS_DESIGN).gds --limits signoff/trs_tracker.limits.toml \
-  --signoff signoff/trs_tracker.toml --flow-config flow/config.mk \
+  --signoff $(SIGNOFF_CONFIG) --flow-config flow/config.mk \
   --arrivals-slow $(VIEWS_DIR)/arrivals_SS.tsv --arrivals-fast $(VIEWS_DIR)/arrivals_FF.tsv \
   $(if $(VIEWS_REFERENCE_DIR),--reference-pins $(VIEWS_REFERENCE_DIR)/$(VIEWS_DESIGN)_pins.tsv \
     --reference-lef $(VIEWS_REFERENCE_DIR)/$(VIEWS_DESIGN).lef)
