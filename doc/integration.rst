@@ -550,3 +550,48 @@ netlist, SPEF, GDS   new netlist (``85848b434f7e``), 103,076 standard
                      flops (118 spare), 648 cells of the routed block's
                      setup repair
 ===================  ======================================================
+
+14 Changes in release 1.4
+=========================
+
+Release 1.4 is a metal-only change of the routed 1.3 block (specification
+6.10). A write to a read-only register now gets the two-cycle ERROR
+response, and ``ID`` reads 0x54524B02. Every base layer, cell and fill
+cell of 1.3 stands unchanged, so the 1.3 base masks serve. The table
+gives what changed from 1.3 to 1.4.
+
+===================  ======================================================
+Item                 Change from 1.3 to 1.4
+===================  ======================================================
+software             a write transfer to ``ID``, ``STATUS``, ``ERRORS``,
+                     ``ABSORBED``, ``DROPPED``, ``REPORTS``,
+                     ``MON_MATCH``, ``MON_UPDATE`` or ``MON_WAIT`` gets
+                     ERROR and changes nothing; software that wrote a
+                     counter to clear it, harmless before, now takes a
+                     bus fault and must use the clear of ``COMMIT``
+                     (interface 2.2); reads and all access to the RW
+                     registers are unchanged
+revision             ``ID`` reads 0x54524B02; bits 0 and 1 exchanged their
+                     ties, and the revision neighbours of all eight bits
+                     are still free
+AHB ports            budgets unchanged; the new paths from ``haddr[5:2]``,
+                     ``hwrite``, ``hsize``, ``htrans[1]``, ``hsel`` and
+                     ``hready`` into ``error_wait`` and ``error_resp``
+                     keep about 0.8 ns of setup at SS and 23 ps of hold
+                     at FF (``runs/``, release 1.4)
+masks                M1 to M4 and V1 to V3 may change, and only the
+                     wiring of 14 nets in the register slave's corner did;
+                     M5 to M9 and V4 to V9 are held, and sign-off's frozen
+                     check compares them with 1.3's
+spares used          five SLVT gates of group ``regs_03`` (``NAND2x2``,
+                     ``NOR2x2``, ``AOI22x1``, ``XOR2x1``, ``INVx3``);
+                     1,293 spare cells are free, and every standard cell
+                     is still within 20 um of a free spare of each type
+                     (``views/trs_tracker_spares.tsv`` gives each spare's
+                     state)
+LEF, pins, SDC       unchanged; ``make check-views`` holds pins, pin order
+                     and abstract to 1.2's
+Liberty, SS and FF   rebuilt from the patched layout
+netlist, SPEF, GDS   rebuilt; the netlist is the 1.3 netlist with 20
+                     connections changed
+===================  ======================================================

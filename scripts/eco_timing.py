@@ -14,7 +14,8 @@ paths through each spare, before and after. The second gives, for each
 spare on its worst setup path at SS, the wire into it, its own delay, the
 wire out and the change in its driver's delay, beside the addition that
 the model of scripts/spare_distance.py predicts for its type at the
-distance from its driver."""
+distance from its driver, with the model's old driver (INVx2) and with
+the real one."""
 
 import argparse
 import os
@@ -84,6 +85,20 @@ def arc(pins, instance):
     return None
 
 
+def library_group(master):
+    """Liberty group of a standard cell, such as SIMPLE_RVT, from its name."""
+    flavour = {"R": "RVT", "L": "LVT", "SL": "SLVT"}[master.rsplit("_", 1)[1]]
+    if master.startswith(("INV", "BUF", "HB")):
+        kind = "INVBUF"
+    elif master.startswith(("AO", "A2O")):
+        kind = "AO"
+    elif master.startswith(("OA", "O2A")):
+        kind = "OA"
+    else:
+        kind = "SIMPLE"
+    return f"{kind}_{flavour}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--reports", required=True)
@@ -133,7 +148,7 @@ def main():
     print()
     print("Spares on their worst setup path, func at SS, in ps")
     print(f"{'Spare':<24} {'Type':<22} {'Driver':<26} {'um':>5} {'wire in':>8} {'cell':>6} {'wire out':>9} "
-          f"{'driver +':>9} {'sum':>6} {'model':>6}")
+          f"{'driver +':>9} {'sum':>6} {'model':>6} {'own':>6}")
     for spare in args.spares:
         pins = reports["eco", "func", "SS"][f"max through {spare}"]["pins"]
         found = arc(pins, spare)
@@ -144,7 +159,7 @@ def main():
             fail(f"{spare} starts or ends its path")
         driver = before[0].rsplit("/", 1)[0]
         x, y, master = centre(spare)
-        driver_x, driver_y, _ = centre(driver)
+        driver_x, driver_y, driver_master = centre(driver)
         distance = abs(x - driver_x) + abs(y - driver_y)
         wire_in = pin_in[1] - before[1]
         cell = pin_out[1] - pin_in[1]
@@ -165,8 +180,9 @@ def main():
             fail(f"driver {driver} of {spare} has no report before and after")
         total = wire_in + cell + wire_out + change
         predicted = model.addition(master, distance)
+        own = Model(args.lib_dir, args.rc, (driver_master, library_group(driver_master))).addition(master, distance)
         print(f"{spare:<24} {master:<22} {driver:<26} {distance:5.1f} {wire_in:8.1f} {cell:6.1f} {wire_out:9.1f} "
-              f"{change:9.1f} {total:6.1f} {predicted:6.1f}")
+              f"{change:9.1f} {total:6.1f} {predicted:6.1f} {own:6.1f}")
 
 
 if __name__ == "__main__":
