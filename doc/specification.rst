@@ -1027,7 +1027,8 @@ gate. A group spans at most 2.8 um from its centre, so the reach of
 Behind an x1 driver the addition is larger, so a spare on such a net
 serves a path with the slack of the last column, or takes the spare
 within the distance at which its row of a rerun with that driver
-reaches the path's slack. A change that chains spares (a true-output
+reaches the path's slack. The D of the table holds for an old driver
+of x2 strength or more (the measured test of 6.10). A change that chains spares (a true-output
 multiplexer, an inverted select, a buffer ahead of a slow gate) adds the
 sum of its spares' rows, each with its own wires, and goes on a path
 with that much slack or uses cells that the change frees.
@@ -1216,6 +1217,64 @@ is the 1.3 DEF with the entries of the 14 nets replaced or extended, so
 no cell, fill or other net changes, and M5 to M9 and V4 to V9 are held
 under the sign-off's frozen layers. None of the 14 nets had wiring
 above M4 in 1.3.
+
+**Timing of the change.** The new paths run from the AHB inputs, with
+their budget of 1.1 ns of the 2.5 ns period, into ``error_wait`` and
+``error_resp``. The table gives the worst slack of the changed registers
+before and after, in the functional mode at SS (setup) and FF (hold),
+from ``make eco-timing`` on the parasitics and constraints of the 1.3
+record run and a sign-off run of 1.4. The shift mode reads 0.5 ps more
+hold and 7.5 ns more setup. ``write_phase`` keeps its logic, but its
+driver now also drives the AOI22's two inputs.
+
+==========================  =============  =============  ============  ============
+Register                    Setup SS, 1.3  Setup SS, 1.4  Hold FF, 1.3  Hold FF, 1.4
+==========================  =============  =============  ============  ============
+``error_wait``              943.5 ps       845.1 ps       16.9 ps       23.3 ps
+``error_resp``              907.9 ps       818.8 ps       29.4 ps       35.7 ps
+``write_phase``             906.2 ps       876.0 ps       16.0 ps       24.9 ps
+==========================  =============  =============  ============  ============
+
+**The model against the layout.** This change is the first measured
+test of the model of 6.9. For each spare on its worst setup path at SS,
+the table gives what the timer reads: the wire into the spare, the
+spare's delay, the wire out and the change in its driver's delay
+against 1.3 (none for a driver that is itself a spare), and their sum.
+Beside it stand the model's addition for the type at the distance from
+its driver, with the model's old driver (``INVx2``) and with the real
+one.
+
+=========  ========  ========  =====  ====  =====  =======  =====  =====  ======
+Spare      Driver    Distance  Wire   Cell  Wire   Driver   Sum    Model  Model,
+                     (um)      in                  change                 driver
+=========  ========  ========  =====  ====  =====  =======  =====  =====  ======
+NOR2x2     BUFx2     4.8       0.8    11.6  0.1    12.2     24.8   24.7   24.4
+XOR2x1     NOR2x2    1.1       0.1    22.0  0.2    --       22.2   31.8   29.1
+AOI22x1    AND3x1    6.3       1.0    19.3  0.3    21.0     41.5   33.9   44.8
+INVx3      AND3x1    5.0       0.6    12.8  0.6    4.9      19.0   18.0   28.7
+NAND2x2    AOI22x1   1.1       0.3    18.6  0.4    --       19.3   21.8   23.9
+=========  ========  ========  =====  ====  =====  =======  =====  =====  ======
+
+Times are in ps. Behind an x2 driver the model agrees within 1 ps. Behind
+the ``AND3x1`` that drives ``write_d`` it reads 7.6 ps less than the
+timer, because the driver's own delay grows with the load of the
+AOI22's two inputs. With the real driver the model is above the timer
+for every spare but the NOR2 (by 0.4 ps). For a spare fed by its
+neighbour in the group the rows overstate the hop by 2.5 to 9.6 ps,
+since they assume an old load and a 20 ps input slew that a chain inside
+the group does not have. The rule of 6.9 is therefore stated more
+strictly: the table's D holds for an old driver of x2 strength or more,
+and where the cell on the net is weaker, the addition is computed with
+that cell as the driver (``scripts/spare_distance.py`` takes it as its
+fourth argument) before the spare is chosen. D itself rests on the x2
+row and is not changed.
+
+**Spares after the change.** The spare list marks the five gates used
+and the drivers of the two revision bits. The spare check of the 1.4
+layout measures every standard cell against the free spares alone: no
+cell stands beyond 20 um of a free spare of any type (the worst is
+19.8 um, as in 1.3), since the next group, ``regs_05``, stands 4.9 um
+from ``regs_03``.
 
 7 Flow control
 ==============
