@@ -67,6 +67,7 @@ eco-run:
 	  $(FLOW_TOOL) -threads $(ECO_THREADS) -exit eco/load_patch.tcl \
 	  > $(ECO_LOGS)/6_eco_load.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_load.log; exit 1; }
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(FLOW_RESULTS)/scan_chains.tsv $(FLOW_RESULTS)/spares.tsv $(FLOW_RESULTS)/spare_fences.tsv $(ECO_RESULTS)/
 	$(ECO_ORFS) do-6_report > $(ECO_LOGS)/6_eco_report.out 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_report.out; exit 1; }
 	$(ECO_ORFS) do-gds > $(ECO_LOGS)/6_eco_gds.out 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_gds.out; exit 1; }
