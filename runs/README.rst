@@ -44,6 +44,7 @@ Date        Netlist       Stage       WNS      TNS      Hold    Overflow  DRC   
 2026-12-25  (pins swap)   6_final     +17.8    0        +10.1   0         0      16,464
 2026-12-25  (margin 60)   6_final     +58.3    0        +10.2   0         0      16,465
 2026-12-25  (ECO 90)      6_final     +78.3    0        +10.2   0         0      16,482
+2026-12-25  (metal 1.4)   6_final     +78.3    0        +10.2   --        0      16,482
 ==========  ============  ==========  =======  =======  ======  ========  =====  ========
 
 The records beside this file give cause and fix of the runs that changed
@@ -77,4 +78,11 @@ the flow's report; the second ends the channel rows 12 um from the open
 end. The next four change the spare gates' enables, so that the spare
 flops load outside test mode, and then the setup repair's margins; the
 last, with the routed block's repair at 90 ps, is the one that 1.3
-signs off (+88.9 ps functional setup at sign-off).
+signs off (+88.9 ps functional setup at sign-off). The last row is the
+metal change of release 1.4 on that block, rebuilt from the committed
+files with the same DEF; the release 1.4 record gives the patch, its
+routing on M2 to M4 and its timing against the spare model. Its first
+patch took the address bits ahead of their hold buffers (hold at FF
++8.7 ps into ``error_wait`` by the flow's extraction), and its first
+revision used the neighbour ties, which the frozen check counted as
+cells added and removed.
