@@ -20,3 +20,24 @@ trs_tracker,setup_slack_ns,0.03547
 trs_tracker,synth_cells,78757
 trs_tracker,timed_endpoints,115890
 trs_tracker,wire_length_um,684255
+trs_tracker_eco,bench_dense_symbol_cycles,2048
+trs_tracker_eco,bench_gap_stall_cycles,0
+trs_tracker_eco,bench_gap_symbol_cycles,2128
+trs_tracker_eco,bench_match_cycles,2
+trs_tracker_eco,bench_symbol_cycles,2048
+trs_tracker_eco,bench_update_cycles,9
+trs_tracker_eco,bench_wait_cycles,19
+trs_tracker_eco,cell_area_um2,16340.3
+trs_tracker_eco,core_area_um2,56505.1
+trs_tracker_eco,die_area_um2,57600
+trs_tracker_eco,excepted_endpoints,1338
+trs_tracker_eco,exceptions,9
+trs_tracker_eco,hold_slack_ns,0.008575
+trs_tracker_eco,max_delays_ns,1
+trs_tracker_eco,period_ns,1
+trs_tracker_eco,power_mw,89.9317
+trs_tracker_eco,power_outside_macros_mw,19.6307
+trs_tracker_eco,setup_slack_ns,0.033794
+trs_tracker_eco,synth_cells,78798
+trs_tracker_eco,timed_endpoints,115890
+trs_tracker_eco,wire_length_um,684283
