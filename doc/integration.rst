@@ -16,10 +16,12 @@ and frequency loops, and is configured over AHB-Lite. It has two
 asynchronous clocks, ``core_clk`` at 1.0 GHz and ``fab_clk`` at 400 MHz,
 16 SRAM macros of the current memory release, full scan in 16 chains,
 and supply pins on M9. From release 1.3 it also holds 118 groups of
-spare cells for a metal-only change (section 13). The figures below are
-those of release 1.3, from the routed block of netlist ``85848b434f7e``
-and its whole sign-off run with ``--record`` (commit ``c74dc48``), unless
-a section names another source.
+spare cells for a metal-only change (section 13), and release 1.4 is
+such a change (section 14). The figures below are those of release 1.4,
+the metal change of the routed 1.3 block of netlist ``85848b434f7e``,
+from the whole sign-off run of its ECO configuration with ``--record``
+(working tree at commit ``9e40710``), unless a section names another
+source.
 
 2 Outline
 =========
@@ -406,8 +408,10 @@ The hand-off has these limits:
   and their mean time between failures is an estimate from library
   timing (specification, section 6.6).
 - The delay that a spare adds in a metal change rests on the model of
-  specification 6.9 and its 75 ps floor of functional setup slack. No
-  metal change was made or timed on the layout.
+  specification 6.9 and its 75 ps floor of functional setup slack. The
+  metal change of 1.4 is its one measured test: within 1 ps behind x2
+  drivers, 7.6 ps under the timer behind an x1 driver (specification
+  6.10).
 - The spare flops are timed in shift alone. In functional mode the
   timer sees their gates' enable at a constant 0 and stops their clocks,
   although the gates are open there and the flops load their tied 0.

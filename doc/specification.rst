@@ -1222,8 +1222,8 @@ above M4 in 1.3.
 their budget of 1.1 ns of the 2.5 ns period, into ``error_wait`` and
 ``error_resp``. The table gives the worst slack of the changed registers
 before and after, in the functional mode at SS (setup) and FF (hold),
-from ``make eco-timing`` on the parasitics and constraints of the 1.3
-record run and a sign-off run of 1.4. The shift mode reads 0.5 ps more
+from ``make eco-timing`` on the parasitics and constraints of the
+record runs of 1.3 and 1.4. The shift mode reads 0.5 ps more
 hold and 7.5 ns more setup. ``write_phase`` keeps its logic, but its
 driver now also drives the AOI22's two inputs.
 

@@ -105,8 +105,8 @@ Timing
 ------
 
 The table gives the changed registers' worst slack from ``make
-eco-timing`` (parasitics and constraints of the 1.3 record run and of
-the 1.4 run), in ps.
+eco-timing`` (parasitics and constraints of the record runs of 1.3 and
+1.4), in ps.
 
 ==========================  =============  =============  ============  ============
 Register                    Setup SS, 1.3  Setup SS, 1.4  Hold FF, 1.3  Hold FF, 1.4
@@ -132,3 +132,43 @@ behind the ``AND3x1`` of ``write_d``; with the real driver it reads above
 the timer for all but the NOR2 (0.4 ps). Specification 6.9 and 6.10 now
 hold D for x2 drivers or stronger and ask for a rerun with a weaker
 driver. The revision ties are constants and start no path.
+
+Sign-off
+--------
+
+The whole ``--record`` run of the ECO configuration, on the working tree
+at commit ``9e40710``, passed::
+
+    PASS  frozen       17 of 17 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  goals        12 of 12 items passed
+    PASS  faults       13 of 13 items passed
+    SIGNOFF PASS trs_tracker_eco: 31 passed; not applicable: antenna, levels, record
+
+The table compares its figures with those of the 1.3 record run. The
+functional setup, hold, skew and drop are those of 1.3. The shift setup
+is 1.7 ps less on the same ``scan_en`` path into a ``fab_clk`` clock
+gate, whose cells, loads and wire delays are unchanged: sign-off's port
+budget takes another reference register, whose clock arrives 1.7 ps
+later. The five spares add under 0.01 mW.
+
+==============================  ==========  ==========
+Figure                          1.3         1.4
+==============================  ==========  ==========
+functional setup, SS            +88.9 ps    +88.9 ps
+shift setup, SS                 +35.5 ps    +33.8 ps
+hold, FF                        +8.6 ps     +8.6 ps
+port skew                       13.9 ps     13.9 ps
+static drop                     0.97%       0.97%
+workload power, TT              89.931 mW   89.932 mW
+outside the macros              19.630 mW   19.631 mW
+idle power, TT                  9.501 mW    9.501 mW
+wire length                     684,255 um  684,283 um
+vias                            873,491     873,545
+==============================  ==========  ==========
+
+The idle figure of 1.4 is from ``make signoff-idle`` on the patched
+layout. Not run for this record: a second metal change, and the scan
+capture of the new logic, since the project has no test patterns
+(specification 6.5).
