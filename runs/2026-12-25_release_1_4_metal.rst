@@ -97,9 +97,11 @@ the change needs are M1 to M4 and V1 to V3. The routing of the change laid 54 um
 wire (2 um on M2, 21 um on M3, 30 um on M4) and 100 vias (33 V1, 33 V2,
 34 V3), all in the register slave's corner.
 
-Two builds of the change at 8 threads gave the same routed DEF (sha256
-``81aae26b70a95aec...``); earlier ones of the first revision scheme gave
-``faa3e0be...`` three times.
+The change built in the working tree and from scratch in a clean clone
+of ``9a866ba``, both at 8 threads, gave the same routed DEF (sha256
+``81aae26b70a95aec...``), on a base whose DEF had release 1.3's sha256
+in both; builds of the earlier revision scheme gave ``faa3e0be...``
+three times.
 
 Timing
 ------
@@ -145,6 +147,17 @@ at commit ``9e40710``, passed::
     PASS  goals        12 of 12 items passed
     PASS  faults       13 of 13 items passed
     SIGNOFF PASS trs_tracker_eco: 31 passed; not applicable: antenna, levels, record
+
+A clean clone of the release commit ``9a866ba``, with the locked limits
+beside it, was built from scratch by ``make kit`` and ``make signoff``
+(84 min at 8 threads). Its base DEF had release 1.3's sha256, its
+patched DEF the working tree's, and the release run passed with the
+same figures::
+
+    PASS  lock         1 of 1 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS trs_tracker_eco: 32 passed; not applicable: antenna, levels
+    figures: power_mw=9.5011  (idle, make signoff-idle)
 
 The table compares its figures with those of the 1.3 record run. The
 functional setup, hold, skew and drop are those of 1.3. The shift setup
