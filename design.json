@@ -5,6 +5,7 @@
     "rtl/trk_sync.sv",
     "rtl/trk_clock_gate.sv",
     "rtl/trk_revision_bit.sv",
+    "rtl/trk_sram_collar.sv",
     "rtl/trk_sram_256x32.sv",
     "rtl/trk_sram_256x64.sv",
     "rtl/trk_distributor.sv",
@@ -18,6 +19,7 @@
     "rtl/trk_report_cordic.sv",
     "rtl/trk_report_fifo.sv",
     "rtl/trk_report.sv",
+    "rtl/trk_mbist.sv",
     "rtl/trk_regs.sv",
     "rtl/trs_tracker.sv"
   ],
@@ -49,6 +51,7 @@
   "bench": {
     "top": "trk_tb",
     "files": [
+      "tb/trk_tb_fault_pkg.sv",
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/trk_model_pkg.sv",
@@ -66,7 +69,7 @@
       "+test=close",
       "+test=dense",
       "+test=gap",
-      "+test=zero_power",
+      "+test=zero_power +then=mbist",
       "+test=abandon +verilator+rand+reset+2",
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_fab",

@@ -7,6 +7,7 @@ module trk_distributor
 (
   input  logic                                    clk,
   input  logic                                    rst,
+  input  logic                                    core_rst,
 
   // Profile input
   input  logic                                    prof_valid,
@@ -182,9 +183,9 @@ module trk_distributor
       holdoff <= holdoff - 3'd1;
   end
 
-  // Error counter
+  // Error counter, kept through a memory test
   always_ff @(posedge clk) begin
-    if (rst || stats_clear)
+    if (core_rst || stats_clear)
       error_count <= 16'd0;
     else if ((discard | abandon) && error_count != 16'hFFFF)
       error_count <= error_count + 16'd1;

@@ -10,6 +10,7 @@ module trk_lane
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             core_rst,
   input  logic             test_mode,
   input  logic             scan_en,
 
@@ -34,7 +35,11 @@ module trk_lane
   input  logic             sums_ready,
 
   // Status
-  output trk_lane_status_t status
+  output trk_lane_status_t status,
+
+  // Memory test
+  input  trk_mbist_op_t    mbist_op,
+  output logic [3:0]       mbist_fail
 );
 
   localparam logic [1:0] LANE_INDEX = 2'(LANE);
@@ -459,6 +464,26 @@ module trk_lane
   end
 
   // -----------------------------------------------------------------------
+  //  Memory test stages
+  // -----------------------------------------------------------------------
+
+  // The broadcast and the fail flags take one register each way between
+  // the controller and the lane's collars. Both run on the core reset,
+  // since the lane itself is held in reset during a test.
+  trk_mbist_op_t mbist_stage;
+  logic [3:0]    macro_fail;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      mbist_stage <= '0;
+      mbist_fail  <= '0;
+    end else begin
+      mbist_stage <= mbist_op;
+      mbist_fail  <= macro_fail;
+    end
+  end
+
+  // -----------------------------------------------------------------------
   //  Tap RAM ports
   // -----------------------------------------------------------------------
 
@@ -514,45 +539,69 @@ module trk_lane
     logic [63:0] tap_b_high_data;
     logic [2:1]  tap_a_high_stage;
     logic [2:1]  tap_b_high_stage;
+    logic        tap_a_low_fail;
+    logic        tap_a_high_fail;
+    logic        tap_b_low_fail;
+    logic        tap_b_high_fail;
+
+    // The two halves of each tap macro share its fail bit
+    assign macro_fail[2] = tap_a_low_fail | tap_a_high_fail;
+    assign macro_fail[3] = tap_b_low_fail | tap_b_high_fail;
 
     trk_sram_256x64 u_tap_a_low (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .enable    (tap_a_enable & ~tap_a_addr[8]),
-      .write     (tap_write),
-      .addr      (tap_a_addr[7:0]),
-      .wdata     (write_word_a),
-      .rdata     (macro_a_low_rdata)
+      .clk        (clk),
+      .rst        (core_rst),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (tap_a_enable & ~tap_a_addr[8]),
+      .write      (tap_write),
+      .addr       (tap_a_addr[7:0]),
+      .wdata      (write_word_a),
+      .rdata      (macro_a_low_rdata),
+      .mbist_op   (mbist_stage),
+      .mbist_fail (tap_a_low_fail)
     );
 
     trk_sram_256x64 u_tap_a_high (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .enable    (tap_a_enable & tap_a_addr[8]),
-      .write     (tap_write),
-      .addr      (tap_a_addr[7:0]),
-      .wdata     (write_word_a),
-      .rdata     (macro_a_high_rdata)
+      .clk        (clk),
+      .rst        (core_rst),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (tap_a_enable & tap_a_addr[8]),
+      .write      (tap_write),
+      .addr       (tap_a_addr[7:0]),
+      .wdata      (write_word_a),
+      .rdata      (macro_a_high_rdata),
+      .mbist_op   (mbist_stage),
+      .mbist_fail (tap_a_high_fail)
     );
 
     trk_sram_256x64 u_tap_b_low (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .enable    (tap_b_enable & ~tap_b_addr[8]),
-      .write     (tap_write),
-      .addr      (tap_b_addr[7:0]),
-      .wdata     (write_word_b),
-      .rdata     (macro_b_low_rdata)
+      .clk        (clk),
+      .rst        (core_rst),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (tap_b_enable & ~tap_b_addr[8]),
+      .write      (tap_write),
+      .addr       (tap_b_addr[7:0]),
+      .wdata      (write_word_b),
+      .rdata      (macro_b_low_rdata),
+      .mbist_op   (mbist_stage),
+      .mbist_fail (tap_b_low_fail)
     );
 
     trk_sram_256x64 u_tap_b_high (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .enable    (tap_b_enable & tap_b_addr[8]),
-      .write     (tap_write),
-      .addr      (tap_b_addr[7:0]),
-      .wdata     (write_word_b),
-      .rdata     (macro_b_high_rdata)
+      .clk        (clk),
+      .rst        (core_rst),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (tap_b_enable & tap_b_addr[8]),
+      .write      (tap_write),
+      .addr       (tap_b_addr[7:0]),
+      .wdata      (write_word_b),
+      .rdata      (macro_b_high_rdata),
+      .mbist_op   (mbist_stage),
+      .mbist_fail (tap_b_high_fail)
     );
 
     always_ff @(posedge clk) begin
@@ -582,23 +631,31 @@ module trk_lane
     logic [63:0] tap_b_data;
 
     trk_sram_256x64 u_tap_a (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .enable    (tap_a_enable),
-      .write     (tap_write),
-      .addr      (tap_a_addr),
-      .wdata     (write_word_a),
-      .rdata     (macro_a_rdata)
+      .clk        (clk),
+      .rst        (core_rst),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (tap_a_enable),
+      .write      (tap_write),
+      .addr       (tap_a_addr),
+      .wdata      (write_word_a),
+      .rdata      (macro_a_rdata),
+      .mbist_op   (mbist_stage),
+      .mbist_fail (macro_fail[2])
     );
 
     trk_sram_256x64 u_tap_b (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .enable    (tap_b_enable),
-      .write     (tap_write),
-      .addr      (tap_b_addr),
-      .wdata     (write_word_b),
-      .rdata     (macro_b_rdata)
+      .clk        (clk),
+      .rst        (core_rst),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (tap_b_enable),
+      .write      (tap_write),
+      .addr       (tap_b_addr),
+      .wdata      (write_word_b),
+      .rdata      (macro_b_rdata),
+      .mbist_op   (mbist_stage),
+      .mbist_fail (macro_fail[3])
     );
 
     always_ff @(posedge clk) begin
@@ -650,13 +707,17 @@ module trk_lane
     assign enable = write | (slot_read & (filter_bank == 1'(index)));
 
     trk_sram_256x32 u_buffer (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .enable    (enable),
-      .write     (write),
-      .addr      (write ? buffer_write_addr : sample_addr),
-      .wdata     ({8'd0, buffer_write_data}),
-      .rdata     (rdata)
+      .clk        (clk),
+      .rst        (core_rst),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (enable),
+      .write      (write),
+      .addr       (write ? buffer_write_addr : sample_addr),
+      .wdata      ({8'd0, buffer_write_data}),
+      .rdata      (rdata),
+      .mbist_op   (mbist_stage),
+      .mbist_fail (macro_fail[index])
     );
 
     always_ff @(posedge clk) begin
@@ -790,8 +851,9 @@ module trk_lane
   //  Counters and monitors
   // -----------------------------------------------------------------------
 
+  // The counters keep their counts through a memory test
   always_ff @(posedge clk) begin
-    if (rst || stats_clear) begin
+    if (core_rst || stats_clear) begin
       status <= '0;
     end else begin
       if (absorbed && status.absorbed != 16'hFFFF)

@@ -52,4 +52,34 @@ package trk_pkg;
     logic [7:0]  mon_wait;
   } trk_lane_status_t;
 
+  // Memory test
+  localparam int NUM_MACROS     = 16;
+  localparam int LANE_MACROS    = 4;
+  localparam int MARCH_ELEMENTS = 6;
+
+  // One access of the memory test, broadcast to every collar
+  typedef struct packed {
+    logic       active;
+    logic       clear;
+    logic       group;
+    logic       access;
+    logic       write;
+    logic       value;
+    logic       background;
+    logic [7:0] addr;
+  } trk_mbist_op_t;
+
+  // Result of the memory test
+  typedef struct packed {
+    logic                  busy;
+    logic                  done;
+    logic                  pass;
+    logic [NUM_MACROS-1:0] fail;
+    logic                  first_valid;
+    logic [3:0]            first_macro;
+    logic [7:0]            first_addr;
+    logic [2:0]            first_element;
+    logic                  first_background;
+  } trk_mbist_result_t;
+
 endpackage

@@ -29,6 +29,11 @@ module trk_regs
   input  trk_lane_status_t [NUM_LANES-1:0]     lane_status,
   output logic                                 stats_clear,
 
+  // Memory test
+  output logic                                 mbist_start,
+  output logic             [1:0]               mbist_skip,
+  input  trk_mbist_result_t                    mbist_result,
+
   input  logic                                 scan_en
 );
 
@@ -46,27 +51,36 @@ module trk_regs
   localparam logic [3:0]  ADDR_MON_MATCH  = 4'd10;
   localparam logic [3:0]  ADDR_MON_UPDATE = 4'd11;
   localparam logic [3:0]  ADDR_MON_WAIT   = 4'd12;
+  localparam logic [3:0]  ADDR_MBIST_CONTROL = 4'd13;
+  localparam logic [3:0]  ADDR_MBIST_STATUS  = 4'd14;
+  localparam logic [3:0]  ADDR_MBIST_FAIL    = 4'd15;
 
   // Register values
   // The upper 24 bits of ID are the block's constant name; the revision
   // in bits 7:0 comes from one kept tie cell a bit (specification 6.9)
   localparam logic [23:0] ID_NAME         = 24'h54524B;
-  localparam logic [7:0]  ID_REVISION     = 8'h02;
+  localparam logic [7:0]  ID_REVISION     = 8'h03;
   localparam logic [15:0] THRESHOLD_RESET = 16'h2040;
   localparam logic [18:0] FILTER_RESET    = 19'h43232;
   localparam logic [2:0]  SIZE_WORD       = 3'b010;
   localparam logic [1:0]  TRANS_NONSEQ    = 2'b10;
   localparam logic [1:0]  TRANS_SEQ       = 2'b11;
   localparam logic [7:0]  CLEAR_KEY       = 8'h5A;
+  localparam logic [7:0]  MBIST_KEY       = 8'hA5;
 
   // New fields lead, so the 1.0 bits keep their indices
   typedef struct packed {
+    logic       mbist;
+    logic [1:0] skip;
     logic       clear;
     trk_cfg_t   cfg;
     logic [3:0] tag;
   } commit_bus_t;
 
   typedef struct packed {
+    trk_mbist_result_t mbist;
+    logic [1:0]  mbist_refused;
+    logic [3:0]  mbist_tag;
     logic [3:0]  tag_cleared;
     logic [15:0] errors;
     logic [15:0] absorbed;
@@ -110,13 +124,12 @@ module trk_regs
   logic [3:0] data_addr;
 
   assign transfer = hsel && hready && (htrans == TRANS_NONSEQ || htrans == TRANS_SEQ);
-  assign mapped   = (hsize == SIZE_WORD) && (haddr[1:0] == 2'b00) && (haddr[11:2] <= 10'(ADDR_MON_WAIT));
+  assign mapped   = (hsize == SIZE_WORD) && (haddr[1:0] == 2'b00) && (haddr[11:2] <= 10'(ADDR_MBIST_FAIL));
 
-  // Release 1.4: a write to a read-only register is refused with the
-  // ERROR response, as an unmapped transfer is (interface 1.4). Among the
-  // mapped words, only CTX_ENABLE, THRESHOLD, FILTER and COMMIT are
-  // written.
-  assign read_only = (haddr[5:2] == ADDR_ID) || (haddr[5:2] >= ADDR_STATUS);
+  // A write to a read-only register is refused with the ERROR response, as
+  // an unmapped transfer is (interface 1.4). Among the mapped words, only
+  // CTX_ENABLE, THRESHOLD, FILTER, COMMIT and MBIST_CONTROL are written.
+  assign read_only = (haddr[5:2] == ADDR_ID) || ((haddr[5:2] >= ADDR_STATUS) && (haddr[5:2] != ADDR_MBIST_CONTROL));
   assign refused   = transfer & (~mapped | (hwrite & read_only));
 
   always_ff @(posedge fab_clk) begin
@@ -185,15 +198,21 @@ module trk_regs
   // -----------------------------------------------------------------------
 
   logic        commit_write;
+  logic        mbist_write;
+  logic        request_write;
   logic        commit_pending;
   logic        commit_accept;
   logic        commit_ack_fab;
   logic        commit_overrun;
   logic [3:0]  tag_written;
 
+  // A keyed start of the memory test is a request like a commit, and
+  // crosses to the core on the held bus
   assign commit_write   = write_phase && data_addr == ADDR_COMMIT;
+  assign mbist_write    = write_phase && data_addr == ADDR_MBIST_CONTROL && hwdata[0] && hwdata[15:8] == MBIST_KEY;
+  assign request_write  = commit_write | mbist_write;
   assign commit_pending = commit_req | commit_ack_fab;
-  assign commit_accept  = commit_write & ~commit_pending;
+  assign commit_accept  = request_write & ~commit_pending;
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
@@ -209,7 +228,7 @@ module trk_regs
     else begin
       if (commit_ack_fab)
         commit_req <= 1'b0;
-      if (commit_write)
+      if (request_write)
         commit_overrun <= 1'b1;
     end
   end
@@ -227,7 +246,30 @@ module trk_regs
       commit_bus.cfg.nf_shift    <= filter[15:12];
       commit_bus.cfg.max_age     <= filter[18:16];
       commit_bus.tag             <= tag_written + 4'd1;
-      commit_bus.clear           <= hwdata[2] && hwdata[15:8] == CLEAR_KEY;
+      commit_bus.clear           <= commit_write && hwdata[2] && hwdata[15:8] == CLEAR_KEY;
+      commit_bus.mbist           <= mbist_write;
+      commit_bus.skip            <= hwdata[3:2];
+    end
+  end
+
+  // -----------------------------------------------------------------------
+  //  Memory test start
+  // -----------------------------------------------------------------------
+
+  logic       mbist_ignored;
+  logic [1:0] mbist_skip_fab;
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      mbist_ignored  <= 1'b0;
+      mbist_skip_fab <= 2'd0;
+    end
+    else if (mbist_write & ~commit_pending) begin
+      mbist_ignored  <= 1'b0;
+      mbist_skip_fab <= hwdata[3:2];
+    end
+    else if (mbist_write) begin
+      mbist_ignored  <= 1'b1;
     end
   end
 
@@ -270,12 +312,38 @@ module trk_regs
     end
   end
 
+  // A copy that shows a test running, followed by one that shows it
+  // neither running nor done, means that a core reset ended the test
+  logic status_taken;
+  logic copy_was_busy;
+  logic mbist_aborted;
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      status_taken  <= 1'b0;
+      copy_was_busy <= 1'b0;
+      mbist_aborted <= 1'b0;
+    end
+    else begin
+      status_taken <= status_take;
+      if (status_take)
+        copy_was_busy <= status_copy.mbist.busy;
+      if (mbist_write & ~commit_pending)
+        mbist_aborted <= 1'b0;
+      else if (status_taken && copy_was_busy && !status_copy.mbist.busy && !status_copy.mbist.done)
+        mbist_aborted <= 1'b1;
+    end
+  end
+
   // -----------------------------------------------------------------------
   //  Read data
   // -----------------------------------------------------------------------
 
   logic [7:0]  revision;
+  logic [1:0]  mbist_refused;
   logic [31:0] read_word;
+
+  assign mbist_refused = mbist_ignored ? 2'd3 : status_copy.mbist_refused;
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
     trk_revision_bit #(.VALUE(ID_REVISION[bit_index])) u_bit (.value(revision[bit_index]));
@@ -296,6 +364,12 @@ module trk_regs
       ADDR_MON_MATCH:  read_word = {24'd0, status_copy.mon_match};
       ADDR_MON_UPDATE: read_word = {24'd0, status_copy.mon_update};
       ADDR_MON_WAIT:   read_word = {24'd0, status_copy.mon_wait};
+      ADDR_MBIST_CONTROL: read_word = {28'd0, mbist_skip_fab, mbist_ignored, commit_pending};
+      ADDR_MBIST_STATUS:  read_word = {20'd0, status_copy.mbist_tag, 2'd0, mbist_refused, mbist_aborted,
+                                       status_copy.mbist.pass, status_copy.mbist.done, status_copy.mbist.busy};
+      ADDR_MBIST_FAIL:    read_word = {status_copy.mbist.first_background, status_copy.mbist.first_element,
+                                       status_copy.mbist.first_addr, status_copy.mbist.first_macro,
+                                       status_copy.mbist.fail};
       default:         read_word = 32'd0;
     endcase
   end
@@ -325,7 +399,15 @@ module trk_regs
     .q   (commit_req_core)
   );
 
-  assign commit_take = commit_req_core & ~commit_ack & ~cfg_apply & ~stats_clear;
+  logic       mbist_request;
+  logic [3:0] mbist_tag;
+  logic [1:0] mbist_refused_core;
+  logic       request_taken;
+  logic       plain_commit;
+
+  assign commit_take   = commit_req_core & ~commit_ack & ~request_taken;
+  assign request_taken = cfg_apply | stats_clear | mbist_request;
+  assign plain_commit  = ~commit_bus.clear & ~commit_bus.mbist;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -338,21 +420,55 @@ module trk_regs
       tag_cleared <= 4'd0;
     end
     else begin
-      cfg_apply   <= commit_take & ~commit_bus.clear;
+      cfg_apply   <= commit_take & plain_commit;
       stats_clear <= commit_take & commit_bus.clear;
-      if (commit_take & ~commit_bus.clear) begin
+      if (commit_take & plain_commit) begin
         cfg_active  <= commit_bus.cfg;
         tag_applied <= commit_bus.tag;
         configured  <= 1'b1;
       end
       if (commit_take & commit_bus.clear)
         tag_cleared <= commit_bus.tag;
-      if (cfg_apply | stats_clear)
+      if (request_taken)
         commit_ack <= 1'b1;
       else if (~commit_req_core)
         commit_ack <= 1'b0;
     end
   end
+
+  // -----------------------------------------------------------------------
+  //  Memory test start
+  // -----------------------------------------------------------------------
+
+  // A start is refused while a test runs or a context is enabled in the
+  // active configuration, and the refusal is kept until the next start
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      mbist_request      <= 1'b0;
+      mbist_skip         <= 2'd0;
+      mbist_tag          <= 4'd0;
+      mbist_refused_core <= 2'd0;
+    end
+    else begin
+      mbist_request <= commit_take & commit_bus.mbist;
+      if (commit_take & commit_bus.mbist)
+        mbist_skip <= commit_bus.skip;
+
+      // The tag, the refusal and the test's busy flag change on one edge,
+      // so a status copy never shows the new tag with an old outcome
+      if (mbist_request) begin
+        mbist_tag <= commit_bus.tag;
+        if (mbist_result.busy)
+          mbist_refused_core <= 2'd2;
+        else if (cfg_active.ctx_enable != '0)
+          mbist_refused_core <= 2'd1;
+        else
+          mbist_refused_core <= 2'd0;
+      end
+    end
+  end
+
+  assign mbist_start = mbist_request & ~mbist_result.busy & (cfg_active.ctx_enable == '0);
 
   // -----------------------------------------------------------------------
   //  Lane totals
@@ -471,6 +587,9 @@ module trk_regs
       status_bus.configured  <= configured;
       status_bus.tag_applied <= tag_applied;
       status_bus.tag_cleared <= tag_cleared;
+      status_bus.mbist_tag     <= mbist_tag;
+      status_bus.mbist_refused <= mbist_refused_core;
+      status_bus.mbist         <= mbist_result;
     end
   end
 

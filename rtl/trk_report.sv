@@ -7,6 +7,7 @@ module trk_report
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      core_rst,
   input  logic                      scan_en,
 
   // Lane sums
@@ -348,13 +349,13 @@ module trk_report
   assign rpt_first        = head.first;
   assign rpt_taps         = head.taps;
 
-  // Transferred reports, held at 0xFFFF
+  // Transferred reports, held at 0xFFFF and kept through a memory test
   logic [15:0] count_next;
 
   assign count_next = (report_count == 16'hFFFF) ? report_count : report_count + 1'b1;
 
   always_ff @(posedge gated_clk) begin
-    if (rst || stats_clear) begin
+    if (core_rst || stats_clear) begin
       report_count <= '0;
     end else if (rpt_valid && rpt_ready) begin
       report_count <= count_next;

@@ -55,6 +55,9 @@ module trs_tracker
 
   logic core_rst_n_sync;
   logic core_rst;
+  logic unit_rst;
+
+  trk_mbist_result_t mbist_result;
 
   trk_sync #(
     .STAGES    (2),
@@ -66,10 +69,14 @@ module trs_tracker
     .q   (core_rst_n_sync)
   );
 
-  // The reset register is a scan flop, so scan sets the core reset
+  // The reset registers are scan flops, so scan sets the core reset
   // directly and the pin needs no test bypass around the synchronizer.
+  // The distributor, lanes and report unit are also held in reset during
+  // a memory test, while counters, configuration and the test itself run
+  // on the core reset alone.
   always_ff @(posedge core_clk) begin
     core_rst <= ~core_rst_n_sync;
+    unit_rst <= ~core_rst_n_sync | mbist_result.busy;
   end
 
   // -----------------------------------------------------------------------
@@ -82,6 +89,10 @@ module trs_tracker
   logic             [15:0]           error_count;
   logic             [15:0]           report_count;
   trk_lane_status_t [NUM_LANES-1:0]  lane_status;
+  logic                              mbist_start;
+  logic             [1:0]            mbist_skip;
+  trk_mbist_op_t                     mbist_op;
+  logic             [NUM_MACROS-1:0] mbist_fail;
 
   trk_regs u_regs (
     .fab_clk      (fab_clk),
@@ -104,7 +115,24 @@ module trs_tracker
     .report_count (report_count),
     .lane_status  (lane_status),
     .stats_clear  (stats_clear),
+    .mbist_start  (mbist_start),
+    .mbist_skip   (mbist_skip),
+    .mbist_result (mbist_result),
     .scan_en      (scan_en)
+  );
+
+  // -----------------------------------------------------------------------
+  //  Memory test
+  // -----------------------------------------------------------------------
+
+  trk_mbist u_mbist (
+    .clk    (core_clk),
+    .rst    (core_rst),
+    .start  (mbist_start),
+    .skip   (mbist_skip),
+    .op     (mbist_op),
+    .fail   (mbist_fail),
+    .result (mbist_result)
   );
 
   // -----------------------------------------------------------------------
@@ -120,7 +148,8 @@ module trs_tracker
 
   trk_distributor u_distributor (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (unit_rst),
+    .core_rst       (core_rst),
     .prof_valid     (prof_valid),
     .prof_ready     (prof_ready),
     .prof_data      (prof_data),
@@ -151,7 +180,8 @@ module trs_tracker
       .TAPS (TAPS_PER_CONTEXT)
     ) u_lane (
       .clk          (core_clk),
-      .rst          (core_rst),
+      .rst          (unit_rst),
+      .core_rst     (core_rst),
       .test_mode    (test_mode),
       .scan_en      (scan_en),
       .beat_valid   (beat_valid[lane]),
@@ -166,7 +196,9 @@ module trs_tracker
       .sums_valid   (sums_valid[lane]),
       .sums         (sums[lane]),
       .sums_ready   (sums_ready[lane]),
-      .status       (lane_status[lane])
+      .status       (lane_status[lane]),
+      .mbist_op     (mbist_op),
+      .mbist_fail   (mbist_fail[LANE_MACROS*lane +: LANE_MACROS])
     );
   end
 
@@ -176,7 +208,8 @@ module trs_tracker
 
   trk_report u_report (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (unit_rst),
+    .core_rst         (core_rst),
     .scan_en          (scan_en),
     .sums_valid       (sums_valid),
     .sums             (sums),
