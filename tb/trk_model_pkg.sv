@@ -134,17 +134,21 @@ package trk_model_pkg;
   //  Register slave responses
   // -----------------------------------------------------------------------
 
-  localparam bit [31:0] REGISTER_ID         = 32'h54524B02;
+  localparam bit [31:0] REGISTER_ID         = 32'h54524B03;
   localparam bit [11:0] REGISTER_RW_FIRST   = 12'h004;
   localparam bit [11:0] REGISTER_RW_LAST    = 12'h010;
-  localparam bit [11:0] REGISTER_LAST       = 12'h030;
+  localparam bit [11:0] REGISTER_MBIST_RW   = 12'h034;
+  localparam bit [11:0] REGISTER_LAST       = 12'h03C;
 
   function automatic bit register_mapped(bit [11:0] addr);
     return addr[1:0] == 2'b00 && addr <= REGISTER_LAST;
   endfunction
 
+  // From release 1.5 MBIST_CONTROL is writable and MBIST_STATUS and
+  // MBIST_FAIL are read-only
   function automatic bit register_read_only(bit [11:0] addr);
-    return register_mapped(addr) && (addr < REGISTER_RW_FIRST || addr > REGISTER_RW_LAST);
+    return register_mapped(addr) && (addr < REGISTER_RW_FIRST || addr > REGISTER_RW_LAST) &&
+           addr != REGISTER_MBIST_RW;
   endfunction
 
   // A taken transfer gets the two-cycle ERROR response and changes nothing
@@ -452,6 +456,14 @@ package trk_model_pkg;
       taps_updated      = 0;
       filter_passes     = 0;
       count_slack       = 0;
+    endfunction
+
+    // A memory test leaves every context fresh, with the counters kept
+    function void memory_test();
+      for (int c = 0; c < CONTEXTS; c++) begin
+        noise_floor[c] = 0;
+        fresh[c]       = 1'b1;
+      end
     endfunction
 
     function void apply_config(model_config_t cfg);

@@ -219,8 +219,8 @@ module trk_tb;
 
   // Watchdog
   initial begin
-    #250000.0;
-    bench.fail($sformatf("watchdog: test %s still running after 250 us", test_name));
+    #500000.0;
+    bench.fail($sformatf("watchdog: test %s still running after 500 us", test_name));
     bench.finish_bench();
   end
 

@@ -24,6 +24,9 @@ package trk_tb_env_pkg;
   localparam bit [11:0] ADDR_MON_MATCH  = 12'h028;
   localparam bit [11:0] ADDR_MON_UPDATE = 12'h02C;
   localparam bit [11:0] ADDR_MON_WAIT   = 12'h030;
+  localparam bit [11:0] ADDR_MBIST_CONTROL = 12'h034;
+  localparam bit [11:0] ADDR_MBIST_STATUS  = 12'h038;
+  localparam bit [11:0] ADDR_MBIST_FAIL    = 12'h03C;
   localparam bit [31:0] ID_VALUE        = REGISTER_ID;
   localparam bit [31:0] THRESHOLD_RESET = 32'h00002040;
   localparam bit [31:0] FILTER_RESET    = 32'h00043232;
@@ -34,6 +37,9 @@ package trk_tb_env_pkg;
   localparam int CAND_FIFO      = 32;
   localparam int UPDATE_BOUND   = 10;
   localparam bit [31:0] CLEAR_WORD = 32'h0000_5A04;
+  localparam bit [31:0] MBIST_START = 32'h0000_A501;
+  localparam bit [31:0] SKIP_TAP    = 32'h0000_0004;
+  localparam bit [31:0] SKIP_BUFFER = 32'h0000_0008;
 
   // Events seen at the ports reach the counters inside within these many
   // cycles: an error a few cycles after its beat, and an association at
@@ -662,6 +668,10 @@ package trk_tb_env_pkg;
           fail("report fields are unknown while rpt_valid is high");
       end
 
+      // First cycle with prof_ready or rpt_valid high in a memory test window
+      if (mbist_watch && mbist_first_high == 0 && (prof_ready === 1'b1 || rpt_valid === 1'b1))
+        mbist_first_high = core_cycle;
+
       // Report held while not taken
       if (rpt_hold_pending && core_pin_history[5:0] == 6'h3F) begin
         if (rpt_valid !== 1'b1)
@@ -798,6 +808,11 @@ package trk_tb_env_pkg;
     bit           reg_overrun      = 1'b0;
     bit           commit_in_flight = 1'b0;
     bit           last_write_clear = 1'b0;
+    bit           mbist_watch       = 1'b0;
+    int unsigned  mbist_first_high  = 0;
+    bit [1:0]     reg_mbist_skip    = 2'b00;
+    bit           reg_mbist_ignored = 1'b0;
+    int           mbist_starts      = 0;
 
     function void fabric_reset_model();
       reg_ctx_enable   = 32'h0;
@@ -806,6 +821,8 @@ package trk_tb_env_pkg;
       reg_tag_written  = 0;
       reg_overrun      = 1'b0;
       commit_in_flight = 1'b0;
+      reg_mbist_skip    = 2'b00;
+      reg_mbist_ignored = 1'b0;
       if (clear_outstanding) begin
         clear_optional  = 1'b1;
         clear_undecided = !probe;
@@ -828,6 +845,19 @@ package trk_tb_env_pkg;
             mask = 32'hFFFF_FFFE;
         end
         ADDR_STATUS:     mask = 32'hFFFF_F00E;
+        ADDR_MBIST_CONTROL: begin
+          value = {28'h0, reg_mbist_skip, reg_mbist_ignored, commit_in_flight};
+          if (commit_in_flight)
+            mask = 32'hFFFF_FFFE;
+        end
+        ADDR_MBIST_STATUS: begin
+          mask = 32'hFFFF_F0C0;
+          if (reg_mbist_ignored) begin
+            value[5:4] = 2'd3;
+            mask[5:4]  = 2'b11;
+          end
+        end
+        ADDR_MBIST_FAIL: mask = 32'h0;
         ADDR_ERRORS,
         ADDR_ABSORBED,
         ADDR_DROPPED,
@@ -849,6 +879,7 @@ package trk_tb_env_pkg;
             reg_overrun      = 1'b0;
             commit_in_flight = 1'b1;
             last_write_clear = data[2] && data[15:8] == CLEAR_WORD[15:8];
+            reg_mbist_ignored = 1'b0;
             if (last_write_clear) begin
               clear_outstanding = 1'b1;
               clear_optional    = 1'b0;
@@ -858,6 +889,23 @@ package trk_tb_env_pkg;
               write_quiet       = expected_count() == 0 && !dist_in_profile;
               write_expected    = expected_count();
               clears_accepted++;
+            end
+          end
+        end
+        ADDR_MBIST_CONTROL: begin
+          // Only a keyed start acts, and it is a request like a commit
+          if (data[0] && data[15:8] == MBIST_START[15:8]) begin
+            if (commit_in_flight) begin
+              reg_overrun       = 1'b1;
+              reg_mbist_ignored = 1'b1;
+            end else begin
+              reg_tag_written   = (reg_tag_written + 1) % 16;
+              reg_overrun       = 1'b0;
+              commit_in_flight  = 1'b1;
+              last_write_clear  = 1'b0;
+              reg_mbist_ignored = 1'b0;
+              reg_mbist_skip    = data[3:2];
+              mbist_starts++;
             end
           end
         end
@@ -956,7 +1004,8 @@ package trk_tb_env_pkg;
                 fail($sformatf("read of %03h gave %08h, expected %08h under mask %08h%s",
                                ahb_data_cmd.addr, hrdata, want, mask,
                                section == "" ? "" : {" (", section, ")"}));
-              if (ahb_data_cmd.addr == ADDR_COMMIT && hrdata[0] == 1'b0 && commit_in_flight) begin
+              if ((ahb_data_cmd.addr == ADDR_COMMIT || ahb_data_cmd.addr == ADDR_MBIST_CONTROL) &&
+                  hrdata[0] == 1'b0 && commit_in_flight) begin
                 commit_in_flight = 1'b0;
                 if (clear_outstanding && !clear_optional) begin
                   if (probe)
@@ -2306,7 +2355,7 @@ package trk_tb_env_pkg;
 
     // Contexts of different kinds back to back, so that the bank load and
     // the association of one profile overlap the association and filter of
-    // the one before, in both banks of every lane. The paths of a context
+    // the one earlier_status, in both banks of every lane. The paths of a context
     // are born in order of delay and drift together, while their number
     // walks up and down.
     task bank_alternation();
@@ -2566,7 +2615,7 @@ package trk_tb_env_pkg;
                failures - part_failures, report_mismatches - part_mismatches);
     endfunction
 
-    // Gaps before, on and after peaks, between close peaks and at both ends
+    // Gaps earlier_status, on and after peaks, between close peaks and at both ends
     // of the profile, on every lane
     task gap_peaks(model_config_t cfg);
       fresh_contexts(cfg);
@@ -3115,7 +3164,7 @@ package trk_tb_env_pkg;
       bit [31:0] value;
       bit [31:0] want;
       wait_fab(60);
-      for (int a = 0; a <= ADDR_MON_WAIT; a += 4) begin
+      for (int a = 0; a <= ADDR_MBIST_FAIL; a += 4) begin
         ahb_read(a[11:0], value);
         case (a[11:0])
           ADDR_ID:        want = ID_VALUE;
@@ -3129,12 +3178,39 @@ package trk_tb_env_pkg;
       end
     endtask
 
+    // Both resets at their minimum length, the fabric reset inside the
+    // core reset, then the reset values
+    task resets_after_test_mode();
+      int id;
+      int waited;
+      fork
+        pulse_core_reset(CORE_RESET_MIN);
+        begin
+          wait_core(rng.range(0, 2));
+          pulse_fab_reset(FAB_RESET_MIN);
+          id = ahb_push(AHB_READ, ADDR_THRESHOLD);
+          id = ahb_push(AHB_READ, ADDR_STATUS);
+        end
+        begin
+          waited = 0;
+          while ((!core_reset_acting || fab_pin_history[0]) && waited < 40) begin
+            @(core_rise);
+            waited++;
+          end
+          if (waited >= 40)
+            fail("bench: the two resets never acted together");
+          outputs_judged = 1'b1;
+        end
+      join
+      wait_core_reset_done();
+      ahb_wait_all();
+      check_reset_values();
+    endtask
+
     // Scan leaves every flop undefined, so nothing is judged from the entry
     // into test mode until both resets act. The fabric reset lies inside the
     // core reset, both at their minimum length.
     task leave_test_mode(model_config_t cfg);
-      int id;
-      int waited;
       for (int trial = 0; trial < 2; trial++) begin
         commit_config(cfg);
         ready_mode    = trial == 0 ? READY_RANDOM : READY_LOW;
@@ -3143,30 +3219,8 @@ package trk_tb_env_pkg;
         wait_core(rng.range(300, 1500));
         ahb_wait_all();
         run_test_mode(rng.range(100, 200));
-
         ready_mode = READY_RANDOM;
-        fork
-          pulse_core_reset(CORE_RESET_MIN);
-          begin
-            wait_core(rng.range(0, 2));
-            pulse_fab_reset(FAB_RESET_MIN);
-            id = ahb_push(AHB_READ, ADDR_THRESHOLD);
-            id = ahb_push(AHB_READ, ADDR_STATUS);
-          end
-          begin
-            waited = 0;
-            while ((!core_reset_acting || fab_pin_history[0]) && waited < 40) begin
-              @(core_rise);
-              waited++;
-            end
-            if (waited >= 40)
-              fail("bench: the two resets never acted together");
-            outputs_judged = 1'b1;
-          end
-        join
-        wait_core_reset_done();
-        ahb_wait_all();
-        check_reset_values();
+        resets_after_test_mode();
 
         // First profiles after the resets, from fresh contexts
         commit_config(cfg);
@@ -3433,11 +3487,12 @@ package trk_tb_env_pkg;
     //  Test: regs, writes to read-only registers
     // =======================================================================
 
-    bit [11:0] read_only_addr [9] = '{ADDR_ID, ADDR_STATUS, ADDR_ERRORS, ADDR_ABSORBED, ADDR_DROPPED,
-                                      ADDR_REPORTS, ADDR_MON_MATCH, ADDR_MON_UPDATE, ADDR_MON_WAIT};
+    bit [11:0] read_only_addr [11] = '{ADDR_ID, ADDR_STATUS, ADDR_ERRORS, ADDR_ABSORBED, ADDR_DROPPED,
+                                       ADDR_REPORTS, ADDR_MON_MATCH, ADDR_MON_UPDATE, ADDR_MON_WAIT,
+                                       ADDR_MBIST_STATUS, ADDR_MBIST_FAIL};
     bit [11:0] writable_addr [3]  = '{ADDR_CTX_ENABLE, ADDR_THRESHOLD, ADDR_FILTER};
-    bit [11:0] unmapped_addr [6]  = '{12'h034, 12'h03C, 12'h100, 12'h404, 12'h810, 12'hFFC};
-    bit [31:0] read_only_seen [9];
+    bit [11:0] unmapped_addr [6]  = '{12'h040, 12'h07C, 12'h100, 12'h404, 12'h810, 12'hFFC};
+    bit [31:0] read_only_seen [11];
 
     function void begin_section(string name);
       section       = name;
@@ -3457,7 +3512,7 @@ package trk_tb_env_pkg;
     // Every register once more: the read-only ones against the snapshot, the
     // others against the model
     task check_unchanged();
-      int ids [9];
+      int ids [11];
       int id;
       foreach (read_only_addr[r])
         ids[r] = ahb_push(AHB_READ, read_only_addr[r]);
@@ -3499,7 +3554,7 @@ package trk_tb_env_pkg;
       int        polls;
 
       // Identity
-      begin_section("ID of release 1.4");
+      begin_section("ID of release 1.5");
       ahb_read(ADDR_ID, value);
       if (value != ID_VALUE)
         fail($sformatf("ID reads %08h, expected %08h", value, ID_VALUE));
@@ -3529,7 +3584,7 @@ package trk_tb_env_pkg;
       check_unchanged();
       end_section();
 
-      // Reads just before, during the ERROR and just after it, the last one
+      // Reads just earlier_status, during the ERROR and just after it, the last one
       // cancelled in the second ERROR cycle and presented again
       begin_section("refused write back to back with reads");
       foreach (read_only_addr[r]) begin
@@ -3664,7 +3719,7 @@ package trk_tb_env_pkg;
         int index;
         int kind;
         choice = register_rng.below(10);
-        index  = register_rng.below(9);
+        index  = register_rng.below(11);
         kind   = register_rng.chance(50) ? AHB_WRITE : AHB_READ;
         case (choice)
           0, 1, 2, 3: id = ahb_push(kind, read_only_addr[index], refused_data(index), 3'b010, 1'b1,
@@ -3698,7 +3753,7 @@ package trk_tb_env_pkg;
       bit [31:0]     value;
       int            id;
       int            polls;
-      bit [11:0]     unmapped [12] = '{12'h034, 12'h038, 12'h03C, 12'h040, 12'h044, 12'h080,
+      bit [11:0]     unmapped [12] = '{12'h048, 12'h04C, 12'h07C, 12'h040, 12'h044, 12'h080,
                                        12'h100, 12'h200, 12'h404, 12'h410, 12'h800, 12'hFFC};
       bit [11:0]     rw_addr [3] = '{ADDR_CTX_ENABLE, ADDR_THRESHOLD, ADDR_FILTER};
       int            peak_bins [LANES][$];
@@ -3712,7 +3767,7 @@ package trk_tb_env_pkg;
       int            new_seen;
 
       // Reset values
-      for (int a = 0; a <= ADDR_MON_WAIT; a += 4) begin
+      for (int a = 0; a <= ADDR_MBIST_FAIL; a += 4) begin
         ahb_read(a[11:0], value);
         if (a >= ADDR_STATUS && value != 32'h0)
           fail($sformatf("register %03h reads %08h after reset", a, value));
@@ -3730,14 +3785,15 @@ package trk_tb_env_pkg;
       ahb_wait_all();
 
       // Read-only registers refuse writes
-      for (int a = 0; a <= ADDR_MON_WAIT; a += 4) begin
-        if (a == ADDR_CTX_ENABLE || a == ADDR_THRESHOLD || a == ADDR_FILTER || a == ADDR_COMMIT)
+      for (int a = 0; a <= ADDR_MBIST_FAIL; a += 4) begin
+        if (a == ADDR_CTX_ENABLE || a == ADDR_THRESHOLD || a == ADDR_FILTER || a == ADDR_COMMIT ||
+            a == ADDR_MBIST_CONTROL)
           continue;
         id = ahb_push(AHB_WRITE, a[11:0], 32'hFFFF_FFFF);
         id = ahb_push(AHB_READ, a[11:0]);
       end
       ahb_wait_all();
-      for (int a = ADDR_STATUS; a <= ADDR_MON_WAIT; a += 4) begin
+      for (int a = ADDR_STATUS; a <= ADDR_MBIST_FAIL; a += 4) begin
         ahb_read(a[11:0], value);
         if (value != 32'h0)
           fail($sformatf("register %03h reads %08h after a write", a, value));
@@ -3840,6 +3896,11 @@ package trk_tb_env_pkg;
         fail("model: overfilled contexts dropped nothing");
       check_status(1'b0);
 
+      // A memory test with a stuck bit, which keeps the counters, so that
+      // the memory test registers hold values too
+      mbist_with_fault(cfg);
+      check_status(1'b0);
+
       // Writes to read-only registers while every counter is above 0
       refused_writes();
 
@@ -3906,6 +3967,481 @@ package trk_tb_env_pkg;
         fail("bench: no clear inside an error stream");
     endtask
 
+    // =======================================================================
+    //  Test: mbist
+    // =======================================================================
+
+    localparam int MBIST_POLLS = 4000;
+
+    // A planted memory fault and the first failure that March C- gives it
+    typedef struct {
+      int    kind;
+      int    macro;
+      int    addr;
+      int    bit_index;
+      int    other;
+      int    element;
+      int    fail_addr;
+      int    background;
+      string name;
+    } fault_case_t;
+
+    // Fields of MBIST_STATUS
+    function automatic bit mbist_busy(bit [31:0] status);
+      return status[0];
+    endfunction
+
+    function automatic bit mbist_done(bit [31:0] status);
+      return status[1];
+    endfunction
+
+    function automatic bit mbist_pass(bit [31:0] status);
+      return status[2];
+    endfunction
+
+    function automatic bit mbist_aborted(bit [31:0] status);
+      return status[3];
+    endfunction
+
+    function automatic int mbist_refused(bit [31:0] status);
+      return int'(status[5:4]);
+    endfunction
+
+    function automatic int mbist_tag(bit [31:0] status);
+      return int'(status[11:8]);
+    endfunction
+
+    function string mbist_text(bit [31:0] status, bit [31:0] fail_word);
+      return $sformatf("busy %0d done %0d pass %0d aborted %0d refused %0d tag %0d, fail %04h first macro %0d addr %0d element %0d background %0d",
+                       status[0], status[1], status[2], status[3], status[5:4], status[11:8],
+                       fail_word[15:0], fail_word[19:16], fail_word[27:20], fail_word[30:28], fail_word[31]);
+    endfunction
+
+    // Steps 2 to 4 of the software sequence: a spacer commit where the new
+    // tag would equal the one that MBIST_STATUS shows, then the keyed start,
+    // and MBIST_CONTROL read until the request has ended. Returns the tag.
+    task mbist_request(bit [31:0] skip, output int tag, output int unsigned written);
+      bit [31:0] value;
+      bit [31:0] status;
+      int        polls;
+      ahb_read(ADDR_COMMIT, value);
+      if (value[0])
+        fail("bench: a commit is pending before a memory test start");
+      ahb_read(ADDR_MBIST_STATUS, status);
+      if (mbist_tag(status) == (int'(value[7:4]) + 1) % 16)
+        commit_config(active_cfg);
+      ahb_write(ADDR_MBIST_CONTROL, MBIST_START | skip);
+      written = core_cycle;
+      tag     = reg_tag_written;
+      polls   = 0;
+      value   = 32'h1;
+      while (value[0] && polls < 200) begin
+        ahb_read(ADDR_MBIST_CONTROL, value);
+        polls++;
+      end
+      if (value[0])
+        fail("MBIST_CONTROL.PENDING never cleared");
+      if (value[1])
+        fail("MBIST_CONTROL.IGNORED after a start with no request pending");
+      if (value[3:2] != skip[3:2])
+        fail($sformatf("MBIST_CONTROL reads %08h after a start with skip %0d", value, skip[3:2]));
+    endtask
+
+    // MBIST_STATUS until it shows the start of the given tag
+    task mbist_wait_tag(int tag, output bit [31:0] status);
+      int polls;
+      polls  = 0;
+      status = 32'h0;
+      ahb_read(ADDR_MBIST_STATUS, status);
+      while (mbist_tag(status) != tag && polls < 200) begin
+        ahb_read(ADDR_MBIST_STATUS, status);
+        polls++;
+      end
+      if (mbist_tag(status) != tag)
+        fail($sformatf("MBIST_STATUS never showed tag %0d: %08h", tag, status));
+    endtask
+
+    // MBIST_STATUS until BUSY is 0. Between two reads that show BUSY the
+    // core was busy, apart from the copy's age, and prof_ready and rpt_valid
+    // must be low there.
+    task mbist_wait_end(output bit [31:0] status, output int unsigned ended);
+      int          polls;
+      int unsigned first_busy;
+      int unsigned last_busy;
+      polls      = 0;
+      first_busy = 0;
+      last_busy  = 0;
+      ahb_read(ADDR_MBIST_STATUS, status);
+      while (mbist_busy(status) && polls < MBIST_POLLS) begin
+        if (first_busy == 0) begin
+          first_busy       = core_cycle;
+          mbist_first_high = 0;
+          mbist_watch      = 1'b1;
+        end
+        last_busy = core_cycle;
+        wait_core(40);
+        ahb_read(ADDR_MBIST_STATUS, status);
+        polls++;
+      end
+      ended       = core_cycle;
+      mbist_watch = 1'b0;
+      if (mbist_busy(status))
+        fail("memory test still busy after the poll limit");
+      if (first_busy != 0 && mbist_first_high != 0 && mbist_first_high + 110 < last_busy)
+        fail($sformatf("prof_ready or rpt_valid high in core cycle %0d of a memory test seen busy from %0d to %0d",
+                       mbist_first_high, first_busy, last_busy));
+    endtask
+
+    // The whole software sequence on macros that must pass
+    task mbist_run(bit [31:0] skip, string label, output int cycles);
+      bit [31:0]   status;
+      bit [31:0]   fail_word;
+      int          tag;
+      int unsigned written;
+      int unsigned ended;
+      mbist_request(skip, tag, written);
+      mbist_wait_tag(tag, status);
+      if (mbist_refused(status) != 0)
+        fail($sformatf("%s: start refused, MBIST_STATUS %08h", label, status));
+      else
+        model.memory_test();
+      mbist_wait_end(status, ended);
+      ahb_read(ADDR_MBIST_FAIL, fail_word);
+      cycles = int'(ended - written);
+      if (!mbist_done(status) || !mbist_pass(status) || mbist_aborted(status) || fail_word != 32'h0)
+        fail($sformatf("%s: memory test on fault-free macros: %s", label, mbist_text(status, fail_word)));
+    endtask
+
+    // Disable every context, then wait until the lanes have sent their
+    // last reports
+    task mbist_quiesce(model_config_t off_cfg);
+      wait_drain();
+      commit_config(off_cfg);
+      wait_core(200);
+    endtask
+
+    // A start that the core must refuse for the given reason, with the
+    // result of the last test kept
+    task mbist_expect_refused(int reason, bit [31:0] earlier_status, string label);
+      bit [31:0]   status;
+      int          tag;
+      int unsigned written;
+      mbist_request(32'h0, tag, written);
+      mbist_wait_tag(tag, status);
+      if (mbist_refused(status) != reason)
+        fail($sformatf("%s: MBIST_STATUS %08h, expected REFUSED %0d", label, status, reason));
+      if (reason == 1 && status[3:0] != earlier_status[3:0])
+        fail($sformatf("%s: a refused start changed the result, %08h after %08h", label, status, earlier_status));
+    endtask
+
+    task mbist_with_fault(model_config_t cfg);
+      model_config_t off_cfg;
+      fault_case_t   fault_case;
+      off_cfg            = cfg;
+      off_cfg.ctx_enable = 32'h0;
+      fault_case         = '{trk_tb_fault_pkg::FAULT_STUCK_1, 6, 33, 2, 0, 1, 33, 0, "stuck-at 1"};
+      mbist_quiesce(off_cfg);
+      trk_tb_fault_pkg::arm(0, fault_case.kind, fault_case.macro, fault_case.addr, fault_case.bit_index);
+      model.memory_test();
+      fault_run(fault_case, 1'b0, 16'h0040);
+      trk_tb_fault_pkg::disarm();
+      commit_config(cfg);
+    endtask
+
+    task test_mbist();
+      model_config_t cfg;
+      model_config_t off_cfg;
+      bit [31:0]     status;
+      bit [31:0]     fail_word;
+      bit [31:0]     value;
+      bit [31:0]     earlier_status;
+      int            cycles;
+      int            tag;
+      int            second_tag;
+      int            id;
+      int            polls;
+      int unsigned   written;
+      int unsigned   ended;
+
+      cfg     = make_config(32'hFFFF_FFFF, 'h30, 'h18, 2, 3, 2, 3, 3);
+      off_cfg = make_config(32'h0, 'h30, 'h18, 2, 3, 2, 3, 3);
+      randomize_channels();
+
+      // Software sequence with every context disabled, from power-up or
+      // after another test
+      begin_section("memory test with every context disabled");
+      if (active_cfg.ctx_enable != 32'h0)
+        mbist_quiesce(off_cfg);
+      mbist_run(32'h0, section, cycles);
+      $display("FIGURE mbist_cycles %0d", cycles);
+      if (cycles == 0)
+        fail("no memory test time was measured");
+      end_section();
+
+      // Tracking resumes with a commit, without a reset
+      begin_section("tracking after a memory test");
+      commit_config(cfg);
+      queue_symbol();
+      queue_symbol();
+      wait_drain();
+      check_status(1'b0);
+      end_section();
+
+      // A start while contexts are enabled, in traffic
+      begin_section("start with contexts enabled");
+      ahb_read(ADDR_MBIST_STATUS, earlier_status);
+      queue_symbol();
+      wait_core(rng.range(200, 1200));
+      mbist_expect_refused(1, earlier_status, section);
+      wait_drain();
+      check_status(1'b0);
+      end_section();
+
+      // A start right behind a commit finds the commit pending
+      begin_section("start with a commit pending");
+      write_config_registers(cfg);
+      id = ahb_push(AHB_WRITE, ADDR_COMMIT, 32'h0);
+      id = ahb_push(AHB_WRITE, ADDR_MBIST_CONTROL, MBIST_START);
+      ahb_wait_all();
+      ahb_read(ADDR_MBIST_CONTROL, value);
+      if (!value[1])
+        fail($sformatf("MBIST_CONTROL %08h: a start behind a commit was not ignored", value));
+      ahb_read(ADDR_MBIST_STATUS, status);
+      if (mbist_refused(status) != 3)
+        fail($sformatf("MBIST_STATUS %08h: REFUSED is not 3 after an ignored start", status));
+      ahb_read(ADDR_COMMIT, value);
+      if (!value[1])
+        fail($sformatf("COMMIT %08h: OVERRUN not set by an ignored start", value));
+      wait_commit_done(polls);
+      wait_status(1'b1, reg_tag_written);
+      status_tag = reg_tag_written;
+      queue_symbol();
+      wait_drain();
+      check_status(1'b0);
+      end_section();
+
+      // Beats offered, registers read and a commit applied during a test;
+      // the beats go in after it and the reports follow the model
+      begin_section("traffic during a memory test");
+      mbist_quiesce(off_cfg);
+      mbist_request(SKIP_BUFFER, tag, written);
+      mbist_wait_tag(tag, status);
+      if (mbist_refused(status) != 0 || !mbist_busy(status))
+        fail($sformatf("%s: MBIST_STATUS %08h", section, status));
+      model.memory_test();
+      mbist_first_high = 0;
+      mbist_watch      = 1'b1;
+      ahb_read(ADDR_ID, value);
+      if (value != ID_VALUE)
+        fail($sformatf("ID reads %08h during a memory test", value));
+      commit_config(cfg);
+      queue_symbol();
+      mbist_wait_end(status, ended);
+      ahb_read(ADDR_MBIST_FAIL, fail_word);
+      if (!mbist_pass(status) || fail_word != 32'h0)
+        fail($sformatf("%s: %s", section, mbist_text(status, fail_word)));
+      wait_drain();
+      check_status(1'b0);
+      end_section();
+
+      // A second start during a test is refused and the test goes on
+      begin_section("start during a memory test");
+      mbist_quiesce(off_cfg);
+      mbist_request(SKIP_BUFFER, tag, written);
+      mbist_wait_tag(tag, status);
+      model.memory_test();
+      wait_core(rng.range(100, 2500));
+      mbist_request(32'h0, second_tag, written);
+      mbist_wait_tag(second_tag, status);
+      if (mbist_refused(status) != 2 || !mbist_busy(status))
+        fail($sformatf("%s: MBIST_STATUS %08h, expected REFUSED 2 with BUSY", section, status));
+      mbist_wait_end(status, ended);
+      ahb_read(ADDR_MBIST_FAIL, fail_word);
+      if (!mbist_done(status) || !mbist_pass(status) || fail_word != 32'h0)
+        fail($sformatf("%s: %s", section, mbist_text(status, fail_word)));
+      end_section();
+
+      // Results hold through traffic until the next start
+      begin_section("results held");
+      commit_config(cfg);
+      queue_symbol();
+      wait_drain();
+      ahb_read(ADDR_MBIST_STATUS, value);
+      if (value[3:0] != status[3:0] || mbist_tag(value) != mbist_tag(status))
+        fail($sformatf("MBIST_STATUS %08h after traffic, %08h before", value, status));
+      check_status(1'b0);
+      end_section();
+
+      // A core reset in each phase of a test ends it
+      begin_section("core reset during a memory test");
+      for (int trial = 0; trial < 3; trial++) begin
+        mbist_quiesce(off_cfg);
+        mbist_request(32'h0, tag, written);
+        wait_core(trial == 0 ? rng.range(0, 40) : trial == 1 ? rng.range(300, 5000) : rng.range(5200, 10200));
+        pulse_core_reset(CORE_RESET_MIN);
+        wait_core_reset_done();
+        if (commit_in_flight)
+          wait_commit_done(polls);
+        polls  = 0;
+        status = 32'h1;
+        while ((mbist_busy(status) || (trial != 0 && !mbist_aborted(status))) && polls < 100) begin
+          ahb_read(ADDR_MBIST_STATUS, status);
+          polls++;
+        end
+        if (mbist_busy(status) || mbist_done(status))
+          fail($sformatf("%s: MBIST_STATUS %08h after the core reset", section, status));
+        if (trial != 0 && !mbist_aborted(status))
+          fail($sformatf("%s: MBIST_STATUS %08h, ABORTED not set", section, status));
+        ahb_read(ADDR_STATUS, value);
+        if (value[0])
+          fail($sformatf("STATUS %08h: CONFIGURED after a core reset", value));
+        mbist_run(SKIP_TAP, section, cycles);
+        commit_config(cfg);
+        queue_symbol();
+        wait_drain();
+        check_status(1'b0);
+      end
+      end_section();
+
+      // A fabric reset clears the copy, and the test goes on
+      begin_section("fabric reset during a memory test");
+      mbist_quiesce(off_cfg);
+      mbist_request(SKIP_TAP, tag, written);
+      mbist_wait_tag(tag, status);
+      model.memory_test();
+      wait_core(rng.range(100, 3000));
+      pulse_fab_reset(FAB_RESET_MIN);
+      ahb_read(ADDR_MBIST_STATUS, status);
+      ahb_read(ADDR_CTX_ENABLE, value);
+      if (value != 32'h0)
+        fail($sformatf("CTX_ENABLE %08h after a fabric reset", value));
+      polls = 0;
+      while (!mbist_done(status) && polls < MBIST_POLLS) begin
+        wait_core(40);
+        ahb_read(ADDR_MBIST_STATUS, status);
+        polls++;
+      end
+      ahb_read(ADDR_MBIST_FAIL, fail_word);
+      if (!mbist_done(status) || !mbist_pass(status) || mbist_aborted(status) || fail_word != 32'h0)
+        fail($sformatf("%s: %s", section, mbist_text(status, fail_word)));
+      commit_config(cfg);
+      queue_symbol();
+      wait_drain();
+      check_status(1'b0);
+      end_section();
+
+      // Test mode raised during a test, left as specification 6.5 asks
+      begin_section("test mode during a memory test");
+      mbist_quiesce(off_cfg);
+      mbist_request(32'h0, tag, written);
+      wait_core(rng.range(500, 4000));
+      run_test_mode(rng.range(100, 200));
+      resets_after_test_mode();
+      mbist_run(SKIP_BUFFER, section, cycles);
+      commit_config(cfg);
+      queue_symbol();
+      wait_drain();
+      check_status(1'b0);
+      end_section();
+
+      mbist_faults();
+    endtask
+
+    // =======================================================================
+    //  Memory faults
+    // =======================================================================
+
+    // One run against armed faults. Tap state macros are group 0 and the
+    // profile buffers group 1, so a run tests only the faulty macro's group
+    // unless both is set.
+    task fault_run(fault_case_t fault_case, bit both, bit [15:0] want_fail);
+      bit [31:0] skip;
+      bit [31:0] status;
+      bit [31:0] fail_word;
+      int        tag;
+      int unsigned written;
+      int unsigned ended;
+      bit [31:0] want;
+      skip = both ? 32'h0 : (fault_case.macro % 4 >= 2 ? SKIP_BUFFER : SKIP_TAP);
+      mbist_request(skip, tag, written);
+      mbist_wait_tag(tag, status);
+      mbist_wait_end(status, ended);
+      ahb_read(ADDR_MBIST_FAIL, fail_word);
+      want = {1'(fault_case.background), 3'(fault_case.element), 8'(fault_case.fail_addr),
+              4'(fault_case.macro), want_fail};
+      if (!mbist_done(status) || mbist_pass(status) || mbist_aborted(status) || fail_word != want)
+        fail($sformatf("fault %s in macro %0d: %s; expected fail %04h first macro %0d addr %0d element %0d background %0d",
+                       fault_case.name, fault_case.macro, mbist_text(status, fail_word), want_fail,
+                       fault_case.macro, fault_case.fail_addr, fault_case.element, fault_case.background));
+      else
+        $display("fault %s in macro %0d: fail %04h, first at element %0d, address %0d, background %0d",
+                 fault_case.name, fault_case.macro, fail_word[15:0], fail_word[30:28], fail_word[27:20],
+                 fail_word[31]);
+    endtask
+
+    task mbist_faults();
+      model_config_t cfg;
+      model_config_t off_cfg;
+      fault_case_t   cases [$];
+      fault_case_t   second;
+      int            cycles;
+
+      cfg     = make_config(32'hFFFF_FFFF, 'h30, 'h18, 2, 3, 2, 3, 3);
+      off_cfg = make_config(32'h0, 'h30, 'h18, 2, 3, 2, 3, 3);
+
+      // Each class in one profile buffer and one tap state macro, every
+      // macro once. The first failure follows from March C- over the solid
+      // background, and over the checkerboard for a bridge.
+      cases.push_back('{trk_tb_fault_pkg::FAULT_STUCK_0,  0,  17, 27,   0, 2,  17, 0, "stuck-at 0"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_STUCK_0,  2, 200, 63,   0, 2, 200, 0, "stuck-at 0"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_STUCK_1,  1,   5,  0,   0, 1,   5, 0, "stuck-at 1"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_STUCK_1,  3, 128, 40,   0, 1, 128, 0, "stuck-at 1"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_RISE,     4,  99, 12,   0, 2,  99, 0, "rising transition"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_RISE,     6,   1, 33,   0, 2,   1, 0, "rising transition"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_FALL,     5, 250, 31,   0, 3, 250, 0, "falling transition"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_FALL,     7,  64,  7,   0, 3,  64, 0, "falling transition"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_ALIAS,    8,  10,  0, 138, 1, 138, 0, "address alias"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_ALIAS,   10,   3,  0,   4, 1,   4, 0, "address alias"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_COUPLING, 9,  20,  9,  21, 1,  21, 0, "coupling"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_COUPLING,11, 100, 50, 180, 1, 180, 0, "coupling"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_BRIDGE,  12,  77, 30,   0, 1,  77, 1, "bridge"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_BRIDGE,  14,   0, 10,   0, 1,   0, 1, "bridge"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_GATE,    13,   0,  0,   0, 1,   0, 0, "gate stuck closed"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_GATE,    15,   0,  0,   0, 1,   0, 0, "gate stuck closed"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_STUCK_0, 11, 255,  0,   0, 2, 255, 0, "stuck-at 0 at the last address"});
+      cases.push_back('{trk_tb_fault_pkg::FAULT_STUCK_1,  0, 255, 31,   0, 1, 255, 0, "stuck-at 1 at the last address"});
+
+      begin_section("memory faults");
+      mbist_quiesce(off_cfg);
+      foreach (cases[n]) begin
+        trk_tb_fault_pkg::disarm();
+        trk_tb_fault_pkg::arm(0, cases[n].kind, cases[n].macro, cases[n].addr, cases[n].bit_index,
+                              cases[n].other);
+        fault_run(cases[n], cases[n].kind == trk_tb_fault_pkg::FAULT_GATE && cases[n].macro == 13,
+                  16'(1 << cases[n].macro));
+      end
+
+      // Two macros failing in one cycle: the lower is the first failure
+      second       = cases[3];
+      second.macro = 10;
+      second.name  = "stuck-at 1 in two macros";
+      cases[3].name = second.name;
+      trk_tb_fault_pkg::disarm();
+      trk_tb_fault_pkg::arm(0, cases[3].kind, cases[3].macro, cases[3].addr, cases[3].bit_index);
+      trk_tb_fault_pkg::arm(1, second.kind, second.macro, second.addr, second.bit_index);
+      fault_run(cases[3], 1'b0, 16'((1 << 3) | (1 << 10)));
+
+      // Fault-free again, then tracking from the test's contents
+      trk_tb_fault_pkg::disarm();
+      mbist_run(32'h0, section, cycles);
+      commit_config(cfg);
+      queue_symbol();
+      queue_symbol();
+      wait_drain();
+      check_status(1'b0);
+      end_section();
+    endtask
+
     function new(string test_name, int unsigned seed, real core_period);
       this.test_name   = test_name;
       this.core_period = core_period;
@@ -3925,6 +4461,7 @@ package trk_tb_env_pkg;
     // =====================================================================
 
     task run();
+      string then_name;
       if (self_test(2000) != 0)
         fail("gap_free model self-test");
 
@@ -3953,8 +4490,17 @@ package trk_tb_env_pkg;
         "reset_fab":    test_reset_fab();
         "reset_commit": test_reset_commit();
         "regs":         test_regs();
+        "mbist":        test_mbist();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
+
+      // A second test in the same run
+      if ($value$plusargs("then=%s", then_name)) begin
+        case (then_name)
+          "mbist": test_mbist();
+          default: fail($sformatf("unknown test %s", then_name));
+        endcase
+      end
 
       wait_drain();
       check_status(1'b1);
