@@ -10,9 +10,7 @@ FLOW_GUI_TOOL ?= openroad
 FLOW_THREADS  ?= 8
 FLOW_VARIANT  ?= base
 FLOW_WORK     ?= $(CURDIR)/build/flow
-# The layout is that of the base, release 1.3, which the metal change of
-# release 1.4 starts from
-FLOW_NETLIST  ?= $(CURDIR)/build/synth_base/trs_tracker.v
+FLOW_NETLIST  ?= $(CURDIR)/build/synth/trs_tracker.v
 FLOW_SDC      ?= $(CURDIR)/constraints/flow.sdc
 
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/trs_tracker/$(FLOW_VARIANT)
@@ -20,7 +18,7 @@ FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/trs_tracker/$(FLOW_VARIANT)
 # Routed block that the final checks read, the flow's own unless the top
 # Makefile names another
 FINAL_RESULTS ?= $(FLOW_RESULTS)
-FINAL_REVISION ?= 0x01
+FINAL_REVISION ?= 0x03
 FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/trs_tracker/$(FLOW_VARIANT)
 FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/trs_tracker/$(FLOW_VARIANT)
 FLOW_MIRROR   := $(FLOW_WORK)/inputs/$(FLOW_VARIANT)

@@ -20,9 +20,9 @@ SCAN_CPUS    ?= 0-1
 SCAN_CELL_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 SCAN_CELLS    := $(addprefix $(SCAN_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-SCAN_MACROS   := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv
+SCAN_MACROS   := tb/trk_tb_fault_pkg.sv tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-capture
 
 # -------------------------------------------------------------------------
 #  Netlists
@@ -81,4 +81,37 @@ scan-shift: $(NETLIST) $(CHAINS) $(SCAN_DIR)/vt_cells.v tb/trk_scan_tb.sv $(SCAN
 	  "0 SCAN PASS"*) ;; \
 	  *"SCAN FAIL"*)  exit 1 ;; \
 	  *)              echo "SCAN FAIL: simulator exit $$status"; exit 1 ;; \
+	esac
+
+# -------------------------------------------------------------------------
+#  Capture
+# -------------------------------------------------------------------------
+
+# One capture cycle after a random load, with the macros' read data
+# unknown: every flop must be known when it is shifted out. Passes only on
+# exit code 0 with CAPTURE PASS as the last result line.
+CAPTURE_LOG := $(SCAN_DIR)/$(basename $(notdir $(NETLIST)))_capture.log
+
+scan-capture: $(NETLIST) $(CHAINS) $(SCAN_DIR)/vt_cells.v tb/trk_capture_tb.sv $(SCAN_MACROS)
+	printf '%s\n' $(SCAN_CELLS) $(SCAN_DIR)/vt_cells.v $(SCAN_MACROS) $(NETLIST) tb/trk_capture_tb.sv \
+	  > $(SCAN_DIR)/scan_capture.f
+	@echo "scan-capture: $(NETLIST) with chains of $(CHAINS)"
+	@start=$$(date +%s); \
+	timeout $(SCAN_TIMEOUT) taskset -c $(SCAN_CPUS) \
+	  poppy sim -f $(SCAN_DIR)/scan_capture.f --top trk_capture_tb -nospecify \
+	  --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) +chains=$(CHAINS) > $(CAPTURE_LOG) 2>&1; \
+	status=$$?; \
+	echo "scan-capture: simulator exit $$status after $$(( $$(date +%s) - start )) s, log $(CAPTURE_LOG)"; \
+	result=$$(grep '^CAPTURE ' $(CAPTURE_LOG) | tail -1); \
+	grep -E '^capture (unknown|record)' $(CAPTURE_LOG) | head -40; \
+	if [ $$status -eq 124 ]; then \
+	  echo "CAPTURE FAIL: timed out after $(SCAN_TIMEOUT) s"; exit 1; \
+	elif [ -z "$$result" ]; then \
+	  tail -20 $(CAPTURE_LOG); echo "CAPTURE FAIL: no result line, simulator exit $$status"; exit 1; \
+	fi; \
+	echo "$$result"; \
+	case "$$status $$result" in \
+	  "0 CAPTURE PASS"*) ;; \
+	  *"CAPTURE FAIL"*)  exit 1 ;; \
+	  *)                 echo "CAPTURE FAIL: simulator exit $$status"; exit 1 ;; \
 	esac

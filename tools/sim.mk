@@ -5,7 +5,7 @@
 # Included by the top Makefile, which runs from the repository root.
 
 SIM_DIR       ?= build/sim
-SIM_MODELS    := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+SIM_MODELS    := tb/trk_tb_fault_pkg.sv tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
                  tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv
 SIM_DESIGN    ?= design.json
 SIM_XCHECK_TB ?= tb/trk_xcheck_tb.sv

@@ -10,14 +10,6 @@ SYNTH_NETLIST := $(SYNTH_DIR)/trs_tracker.v
 SYNTH_RTL     := $(wildcard rtl/*.sv)
 SYNTH_SDC     := $(wildcard constraints/*.sdc)
 
-# Release 1.4 is a metal change on the layout of release 1.3. The RTL
-# change is held as a patch, which undone on a copy of the changed files
-# gives the base's sources; they take the place of their rtl/ files.
-SYNTH_BASE_DIR     := build/synth_base
-SYNTH_BASE_NETLIST := $(SYNTH_BASE_DIR)/trs_tracker.v
-SYNTH_BASE_RTL     := $(SYNTH_BASE_DIR)/rtl
-SYNTH_BASE_PATCH   := eco/rtl_1_4.patch
-
 # The placed netlist takes the same job: make equiv EQ_NETLIST=...
 EQ_DIR     ?= build/eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
@@ -25,7 +17,7 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 # More netlists and library lists for the shape check
 WITHDRAWN_FILES ?=
 
-.PHONY: synth synth-base synth-timing equiv equiv-placed check-withdrawn
+.PHONY: synth synth-timing equiv equiv-placed check-withdrawn
 
 # -------------------------------------------------------------------------
 #  Synthesis
@@ -39,19 +31,6 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl scripts/setup_kit.sh
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_KIT) $(SYNTH_DIR) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(SYNTH_DIR)/synth.log
-
-synth-base: $(SYNTH_BASE_NETLIST)
-
-$(SYNTH_BASE_NETLIST): $(SYNTH_RTL) $(SYNTH_BASE_PATCH) $(SYNTH_SDC) tools/synth.tcl scripts/setup_kit.sh \
-                       $(wildcard $(SYNTH_KIT).stamp)
-	scripts/setup_kit.sh
-	rm -rf $(SYNTH_BASE_RTL) && mkdir -p $(SYNTH_BASE_RTL)/rtl
-	for file in $$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(SYNTH_BASE_PATCH)); do cp $$file $(SYNTH_BASE_RTL)/rtl/; done
-	patch --reverse --strip=1 --directory=$(SYNTH_BASE_RTL) --batch < $(SYNTH_BASE_PATCH)
-	mv $(SYNTH_BASE_RTL)/rtl/*.sv $(SYNTH_BASE_RTL)/ && rmdir $(SYNTH_BASE_RTL)/rtl
-	gatesyn --run-record $(SYNTH_BASE_DIR)/run.json tools/synth.tcl $(SYNTH_KIT) $(SYNTH_BASE_DIR) $(SYNTH_BASE_RTL) \
-	  > $(SYNTH_BASE_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_BASE_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(SYNTH_BASE_DIR)/synth.log
 
 # Fails when the SLVT share is over the limit
 $(SYNTH_DIR)/cell_counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
@@ -86,7 +65,7 @@ equiv-placed: flow-place
 	  laypnr -threads 4 -exit scripts/placed_netlist.tcl > build/eqcheck/3_place_netlist.log 2>&1 \
 	  || { tail -20 build/eqcheck/3_place_netlist.log; exit 1; }
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv \
-	  EQ_NETLIST=build/eqcheck/3_place.v EQ_DIR=build/eqcheck/placed SYNTH_DIR=$(SYNTH_BASE_DIR)
+	  EQ_NETLIST=build/eqcheck/3_place.v EQ_DIR=build/eqcheck/placed
 
 # -------------------------------------------------------------------------
 #  Withdrawn shape

@@ -3,9 +3,7 @@
 # =========================================================================
 
 # Run from the repository root: gatesyn tools/synth.tcl PLATFORM OUT_DIR
-# [BASE_DIR]. A file in BASE_DIR takes the place of the file of its name in
-# rtl/, which builds the base of a metal change from the base's sources.
-lassign $argv platform out_dir base_dir
+lassign $argv platform out_dir
 
 set_thread_count 4
 
@@ -54,15 +52,6 @@ unset_dont_use ICGx1_ASAP7_75t_R
 # -------------------------------------------------------------------------
 
 set sources [lsort [glob rtl/*.sv]]
-if {$base_dir != ""} {
-  foreach file [glob $base_dir/*.sv] {
-    set index [lsearch -exact $sources rtl/[file tail $file]]
-    if {$index < 0} {
-      error "base file $file has no file of its name in rtl/"
-    }
-    lset sources $index $file
-  }
-}
 set package rtl/trk_pkg.sv
 read_rtl -top trs_tracker [linsert [lsearch -all -inline -not -exact $sources $package] 0 $package]
 
@@ -99,6 +88,15 @@ if {[llength $revision_ties] != 8} {
 }
 set_dont_touch $revision_ties
 set_dont_touch [get_nets -hierarchical *g_revision*value]
+
+# Each collar keeps its form, so that its multiplexer and its observe
+# trees read one net for each functional input, the net that drives the
+# macro in the functional mode
+set collars [get_cells -hierarchical *u_collar]
+if {[llength $collars] != 16} {
+  error "synth: [llength $collars] collars, not 16"
+}
+set_dont_touch $collars
 
 # -------------------------------------------------------------------------
 #  Synthesis
