@@ -4,34 +4,28 @@
 
 SHELL := /bin/bash
 
-SIGNOFF_CONFIG      := signoff/trs_tracker_eco.toml
-SIGNOFF_IDLE_CONFIG := signoff/trs_tracker_idle.toml
+SIGNOFF_CONFIG       := signoff/trs_tracker.toml
+SIGNOFF_IDLE_CONFIG  := signoff/trs_tracker_idle.toml
+SIGNOFF_MBIST_CONFIG := signoff/trs_tracker_mbist.toml
 SIGNOFF_OUT         := build/signoff
 
 .PHONY: all kit ci bench early signoff signoff-record signoff-release signoff-checks signoff-idle \
-        scan-shift-final xcheck clean
+        signoff-mbist scan-shift-final capture-final observe-final check-observe xcheck clean
 
 all: synth flow-place
 
 kit:
 	scripts/setup_kit.sh
 
-# The hand-off views keep the pins, pin order and outline of release 1.2
+# The hand-off views keep the pins, pin order and outline of release 1.4,
+# which are those of release 1.2 byte for byte
 VIEWS_REFERENCE_DIR := views/release_1_2
-
-# Release 1.4 is the metal change of tools/eco.mk on the routed 1.3 base:
-# the checks of the routed block, the views and sign-off read its result
-FINAL_RESULTS   = $(ECO_RESULTS)
-FINAL_REVISION  = 0x02
-VIEWS_RESULTS   = $(ECO_RESULTS)
-WITHDRAWN_FILES = $(wildcard $(SYNTH_BASE_NETLIST) $(ECO_RESULTS)/*.v $(ECO_RESULTS)/*.def)
 
 include tools/synth.mk
 include tools/flow.mk
 include tools/views.mk
 include tools/sim.mk
 include tools/scan_shift.mk
-include tools/eco.mk
 
 # -------------------------------------------------------------------------
 #  Sign-off
@@ -49,26 +43,48 @@ early: flow-def
 ci:
 	scripts/ci.sh
 
-# The layout flow starts from the synthesized base
-flow-inputs: synth-base
+# The layout flow starts from the synthesized netlist
+flow-inputs: synth
 
 # The project's own checks of the routed block, ahead of the sign-off run
-signoff-checks: synth check-withdrawn eco-final check-floorplan-final xcheck scan-shift-final views check-views
+signoff-checks: synth check-withdrawn flow-final check-floorplan-final xcheck scan-shift-final \
+                capture-final observe-final views check-views
 
-scan-shift-final: eco-final
-	$(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(FINAL_RESULTS) SCAN_ODB=$(FINAL_RESULTS)/6_final.odb \
-	  SCAN_DIR=build/scan_final
+scan-shift-final: flow-final
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb SCAN_DIR=build/scan_final
+
+# One capture cycle of the routed netlist with unknown macro outputs
+capture-final: flow-final
+	$(MAKE) --no-print-directory scan-capture SCAN_ODB=$(FLOW_RESULTS)/6_final.odb SCAN_DIR=build/scan_final
+
+# The functional driver of every macro input and gate enable reaches a
+# scan flop in test mode
+observe-final: flow-final
+	$(MAKE) --no-print-directory check-observe SCAN_ODB=$(FLOW_RESULTS)/6_final.odb SCAN_DIR=build/scan_final
+
+# Structural count on a netlist of the layout: NETLIST=build/scan/3_place.v
+OBSERVE_LIBERTY = $(SYNTH_KIT)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* \
+  $(SYNTH_KIT)/lib/NLDM/fakeram7_256x32.lib $(SYNTH_KIT)/lib/NLDM/fakeram_256x64.lib
+
+check-observe: $(NETLIST) scripts/check_observe.py
+	python3 scripts/check_observe.py --netlist $(NETLIST) --liberty $(OBSERVE_LIBERTY) \
+	  --report $(basename $(NETLIST))_observe.tsv
 
 # Idle power of the routed block against its target, from the power
 # check on the idle workload
-signoff-idle: eco-final
+signoff-idle: flow-final
 	signoff run $(SIGNOFF_IDLE_CONFIG) --only power,goals -j 8 --out $(SIGNOFF_OUT)/idle
 
+# Power and IR drop during the memory test, from the activity of a test run
+signoff-mbist: flow-final
+	signoff run $(SIGNOFF_MBIST_CONFIG) --only power,ir,goals -j 8 --out $(SIGNOFF_OUT)/mbist
+
 # Whole sign-off from a clean checkout, with the release bars, then the
-# idle power target
+# idle and memory test power targets
 signoff: signoff-checks
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 	$(MAKE) --no-print-directory signoff-idle
+	$(MAKE) --no-print-directory signoff-mbist
 
 # Whole run that writes its figures to the record
 signoff-record: signoff-checks

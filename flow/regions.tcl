@@ -28,14 +28,16 @@ proc to_dbu {value} {
 
 # Synthesis names the registers by unit and the logic by number only, so
 # each logic cell takes the unit of the nearest register, found by walking
-# nets of modest fanout
+# nets of modest fanout. The memory test controller shares the
+# distributor's fence at the inner corner, where the distributor's beats to
+# the four lanes start too.
 set units {lane0 lane1 lane2 lane3 distributor report regs}
 set unit_pattern [dict create \
   lane0       {^g_lane\\?\[0\\?\][./]} \
   lane1       {^g_lane\\?\[1\\?\][./]} \
   lane2       {^g_lane\\?\[2\\?\][./]} \
   lane3       {^g_lane\\?\[3\\?\][./]} \
-  distributor {^u_distributor[./]} \
+  distributor {^u_(distributor|mbist)[./]} \
   report      {^u_report[./]} \
   regs        {^u_regs[./]}]
 set walk_fanout 24

@@ -105,8 +105,9 @@ set die_y [$die yMin]
 set die_span [expr {max([$die dx], [$die dy])}]
 
 # A chain must not end on the first stage of a synchronizer, nor on a
-# spare flop, whose unknown state would then reach scan_out in every mode
-set first_stage {sync[./]stage\\?\[0\\?\]|^spare_}
+# spare flop, whose unknown state would then reach scan_out in every mode,
+# nor on a collar's observe flop, which has no clock in the functional mode
+set first_stage {sync[./]stage\\?\[0\\?\]|^spare_|u_collar[./]observe}
 
 # Chains per domain, numbered in the order given
 set chain 0

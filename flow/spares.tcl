@@ -72,7 +72,12 @@ foreach first $macros {
     }
   }
 }
+# A soft blockage only thins the logic at a channel entry, and a group of
+# spares may stand in it
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend spare_keepouts [list [spare_um [$box xMin]] [spare_um [$box yMin]] \
     [spare_um [$box xMax]] [spare_um [$box yMax]]]
@@ -180,11 +185,11 @@ proc spare_row_fit {row x widths boxes} {
 }
 
 # Offsets in rows and half-micron steps, nearest first by Manhattan
-# distance, within 16 um either way
+# distance, within 16 um up or down and 32 um left or right
 global spare_offsets
 set spare_offsets {}
 for {set row_step -60} {$row_step <= 60} {incr row_step} {
-  for {set x_step -30} {$x_step <= 30} {incr x_step} {
+  for {set x_step -60} {$x_step <= 60} {incr x_step} {
     lappend spare_offsets [list [expr {abs($row_step) * 0.27 + abs($x_step) * 0.54}] $row_step $x_step]
   }
 }

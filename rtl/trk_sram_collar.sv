@@ -73,8 +73,13 @@ module trk_sram_collar
       expected <= pattern;
   end
 
-  // The read data are unknown in test mode, where scan sets check
-  assign mismatch = check & ~test_mode & (macro_rdata != expected);
+  // The comparator sees the read data only in a checked cycle, so that it
+  // does not switch with every functional read. The read data are unknown
+  // in test mode, where scan sets check.
+  logic [WIDTH-1:0] checked;
+
+  assign checked  = macro_rdata & {WIDTH{check}};
+  assign mismatch = check & ~test_mode & (checked != expected);
 
   always_ff @(posedge clk) begin
     if (rst || op.clear)
@@ -89,14 +94,15 @@ module trk_sram_collar
 
   // Every functional input of the macro, ahead of the collar multiplexer,
   // is folded into an observe flop, and the same flops stand in for the
-  // read data in test mode.
+  // read data in test mode. The folding trees are held at 0 outside test
+  // mode, where they would switch with every access.
   logic [INPUTS-1:0]   functional;
   logic [OBSERVED-1:0] observe_next;
   logic [OBSERVED-1:0] observe;
   logic                observe_clk;
   logic [WIDTH-1:0]    bypass;
 
-  assign functional = {wdata, addr, write, enable};
+  assign functional = {wdata, addr, write, enable} & {INPUTS{test_mode}};
 
   always_comb begin
     observe_next = '0;

@@ -234,7 +234,7 @@ def read_def(path):
         elif head == "BLOCKAGES":
             items, index = statements(lines, index)
             for item in items:
-                layer = item[item.index("LAYER") + 1] if "LAYER" in item else "PLACEMENT"
+                layer = item[item.index("LAYER") + 1] if "LAYER" in item else "SOFT" if "SOFT" in item else "PLACEMENT"
                 corner = points_of(item)
                 design.blockages.append((layer,) + tuple(float(v) / design.units for p in corner[:2] for v in p))
         elif head == "REGIONS":
@@ -467,7 +467,7 @@ def check_macros(design, masters, report, channel_range):
 
 
 def check_regions(design, masters, report, limit):
-    blocked = [block[1:] for block in design.blockages if block[0] == "PLACEMENT"]
+    blocked = [block[1:] for block in design.blockages if block[0] in ("PLACEMENT", "SOFT")]
     macros = []
     for entry in design.components.values():
         master = masters.get(entry["master"])

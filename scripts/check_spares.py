@@ -672,7 +672,7 @@ def check_keepouts(layout, report):
         if zone:
             hits.append("%s in %s" % (layout.where(name), zone))
     report.result("keep-outs", not hits, "%d of %d spare cells in %d macros with a %.2f um halo, %d placement "
-                  "blockages, the notch or %d channels under %.1f um %s"
+                  "hard placement blockages, the notch or %d channels under %.1f um %s"
                   % (len(hits), len(spares), len(macros), plan.halo, len(blockages), channels, plan.channel,
                      hits[:3]))
 

@@ -9,7 +9,6 @@ cd "$(dirname "$0")/.."
 steps=(
   bench
   synth
-  synth-base
   check-withdrawn
   flow-check
   equiv-placed

@@ -17,13 +17,11 @@ patience = 3
 #  Layout under measurement
 # ----------------------------------------------------------------------
 
-# Release 1.4, the metal change on the 1.3 base. The base alone is
-# measured with -D synth=build/synth_base/trs_tracker.v and the def and
-# gds of build/flow/results/asap7/trs_tracker/base.
+# Release 1.5, the routed block of the flow's base variant
 [vars]
 synth = "build/synth/trs_tracker.v"
-def   = "build/flow/results/asap7/trs_tracker/metal14/6_final.def"
-gds   = "build/flow/results/asap7/trs_tracker/metal14/6_final.gds"
+def   = "build/flow/results/asap7/trs_tracker/base/6_final.def"
+gds   = "build/flow/results/asap7/trs_tracker/base/6_final.gds"
 
 [files]
 synth = "$synth"
@@ -59,11 +57,11 @@ load_ff = 5
 
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+model = ["tb/trk_tb_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/trk_tb_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------
 #  Scan, added by the layout flow

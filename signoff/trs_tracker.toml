@@ -1,53 +1,19 @@
 # ======================================================================
-#  trs_tracker_eco.toml             sign-off of the release 1.4 metal change
+#  trs_tracker.toml                 sign-off set-up of the tracker block
 # ======================================================================
 
 include = "signoff/trs_tracker.limits.toml"
 design  = "design.json"
 patience = 3
 
-# The synthesized 1.4 RTL, against which the patched netlist is proved,
-# and the patched layout of the metal14 flow variant
+# Release 1.5, a new layout of the synthesized RTL
 [files]
 synth = "build/synth/trs_tracker.v"
-def   = "build/flow/results/asap7/trs_tracker/metal14/6_final.def"
-gds   = "build/flow/results/asap7/trs_tracker/metal14/6_final.gds"
+def   = "build/flow/results/asap7/trs_tracker/base/6_final.def"
+gds   = "build/flow/results/asap7/trs_tracker/base/6_final.gds"
 
 # ----------------------------------------------------------------------
-#  Metal change on the release 1.3 base
-# ----------------------------------------------------------------------
-
-# The routed release 1.3 block, rebuilt from the 1.3 register slave and
-# held to the DEF checksum that release 1.3 records
-[frozen]
-start  = "build/flow/results/asap7/trs_tracker/base/6_final.def"
-keep   = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 1.4 changes M1 to M4 and V1 to V3 alone, with spare cells of release 1.3"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# Twice the 14 nets that the patch table touches
-[[goal]]
-figure = "nets_rerouted"
-max    = 28
-
-# ----------------------------------------------------------------------
-#  Power targets of release 1.2, kept by releases 1.3 and 1.4
+#  Power targets of release 1.2, kept since
 # ----------------------------------------------------------------------
 
 # Sign-off power on the workload at TT, with the full-rate addition of
@@ -67,10 +33,20 @@ max    = 20.66
 # ----------------------------------------------------------------------
 
 # Functional setup slack at SS that the spare distance of 20 um rests on,
-# against 88.9 ps for release 1.3
+# against 88.9 ps for release 1.4
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min    = 0.075
+
+# ----------------------------------------------------------------------
+#  Memory test of release 1.5
+# ----------------------------------------------------------------------
+
+# All 16 macros, from the start write to the status read that shows the
+# test done, in core cycles
+[[goal]]
+figure = "bench_mbist_cycles"
+max    = 50000
 
 # ----------------------------------------------------------------------
 #  Modes
@@ -90,11 +66,11 @@ sdc  = ["constraints/shift.sdc"]
 
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+model = ["tb/trk_tb_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/trk_tb_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------
 #  Scan, added by the layout flow
@@ -181,8 +157,9 @@ reason = "four-phase request and acknowledge of the configuration and status exc
 scheme = "qualified"
 from   = ["u_regs.commit_bus"]
 to     = ["u_regs.cfg_active", "u_regs.tag_applied", "u_regs.configured", "u_regs.cfg_apply",
-          "u_regs.stats_clear", "u_regs.tag_cleared"]
-reason = "held configuration bus with its clear flag, loaded only while no request is up and sampled by the core on its synchronized request"
+          "u_regs.stats_clear", "u_regs.tag_cleared", "u_regs.mbist_request", "u_regs.mbist_skip",
+          "u_regs.mbist_tag"]
+reason = "held configuration bus with its clear and memory test flags, loaded only while no request is up and sampled by the core on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -239,30 +216,30 @@ says    = "check_withdrawn: FAIL flow/config.mk names 256x128"
 # Profile pin moved to the left edge of the routed block
 [[fault]]
 name    = "floorplan_pin_side"
-build   = "python3 tests/faults/damage_def.py pin prof_valid build/flow/results/asap7/trs_tracker/metal14/6_final.def"
+build   = "python3 tests/faults/damage_def.py pin prof_valid build/flow/results/asap7/trs_tracker/base/6_final.def"
 command = "make check-floorplan-final"
 says    = "signal pins misplaced ['prof_valid on left']"
-needs   = ["build/flow/results/asap7/trs_tracker/metal14/6_final.def",
-           "build/flow/results/asap7/trs_tracker/metal14/scan_chains.tsv"]
+needs   = ["build/flow/results/asap7/trs_tracker/base/6_final.def",
+           "build/flow/results/asap7/trs_tracker/base/scan_chains.tsv"]
 
 # Logic cell moved into the notch of the routed block
 [[fault]]
 name    = "floorplan_notch_cell"
-build   = "python3 tests/faults/damage_def.py cell build/flow/results/asap7/trs_tracker/metal14/6_final.def"
+build   = "python3 tests/faults/damage_def.py cell build/flow/results/asap7/trs_tracker/base/6_final.def"
 command = "make check-floorplan-final"
 says    = "notch cells            FAIL 1 in the notch"
-needs   = ["build/flow/results/asap7/trs_tracker/metal14/6_final.def",
-           "build/flow/results/asap7/trs_tracker/metal14/scan_chains.tsv"]
+needs   = ["build/flow/results/asap7/trs_tracker/base/6_final.def",
+           "build/flow/results/asap7/trs_tracker/base/scan_chains.tsv"]
 
 # Spare groups of the lane 2 fence removed from the routed block
 [[fault]]
 name    = "spares_region_removed"
-build   = "sed -i -f tests/cases/spares_region_removed.sed build/flow/results/asap7/trs_tracker/metal14/6_final.def"
+build   = "sed -i -f tests/cases/spares_region_removed.sed build/flow/results/asap7/trs_tracker/base/6_final.def"
 command = "make check-spares-final"
 says    = "lane2 0 of 16"
-needs   = ["build/flow/results/asap7/trs_tracker/metal14/6_final.def",
-           "build/flow/results/asap7/trs_tracker/metal14/scan_chains.tsv",
-           "build/flow/results/asap7/trs_tracker/metal14/spare_fences.tsv"]
+needs   = ["build/flow/results/asap7/trs_tracker/base/6_final.def",
+           "build/flow/results/asap7/trs_tracker/base/scan_chains.tsv",
+           "build/flow/results/asap7/trs_tracker/base/spare_fences.tsv"]
 
 # Chains 3 and 4 swapped at scan_in in the placed netlist
 [[fault]]
@@ -283,6 +260,24 @@ says    = "SCAN FAIL: chains 6,"
 needs   = ["build/flow/results/asap7/trs_tracker/base/3_place.odb",
            "build/flow/results/asap7/trs_tracker/base/scan_chains.tsv",
            "build/scan/3_place.v"]
+
+# A read data flop of lane 0 fed from the macro around the collar's
+# bypass: unknown after capture in the routed netlist
+[[fault]]
+name    = "capture_macro_data"
+build   = "make -o build/flow/results/asap7/trs_tracker/base/6_final.odb build/scan_final/6_final.v SCAN_DIR=build/scan_final SCAN_ODB=build/flow/results/asap7/trs_tracker/base/6_final.odb && python3 tests/faults/capture_macro_data.py build/scan_final/6_final.v"
+command = "make -o build/scan_final/6_final.v scan-capture SCAN_DIR=build/scan_final NETLIST=build/scan_final/6_final.v CHAINS=build/flow/results/asap7/trs_tracker/base/scan_chains.tsv"
+says    = "CAPTURE FAIL:"
+needs   = ["build/flow/results/asap7/trs_tracker/base/scan_chains.tsv",
+           "build/scan_final/6_final.v"]
+
+# An observe flop of lane 1's tap macro B tied off in the routed netlist
+[[fault]]
+name    = "observe_cut"
+build   = "python3 tests/faults/observe_cut.py build/scan_final/6_final.v"
+command = "make -o build/scan_final/6_final.v check-observe NETLIST=build/scan_final/6_final.v"
+says    = "OBSERVE FAIL:"
+needs   = ["build/scan_final/6_final.v"]
 
 # Fabric reset missing on the register behind hreadyout
 [[fault]]
