@@ -5,9 +5,7 @@
 // A write replaces the word. Every enabled cycle reads the word as it was
 // before the edge. With ce_in low the read data hold. The faults of
 // trk_tb_fault_pkg act only where a test arms them.
-module fakeram7_256x32
-  import trk_tb_fault_pkg::*;
-(
+module fakeram7_256x32 (
   input  logic        clk,
   input  logic        ce_in,
   input  logic        we_in,
@@ -15,6 +13,8 @@ module fakeram7_256x32
   input  logic [31:0] wd_in,
   output logic [31:0] rd_out
 );
+
+  import trk_tb_fault_pkg::*;
 
   logic [31:0] mem [256];
 
