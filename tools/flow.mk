@@ -44,7 +44,8 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-def \
         flow-check flow-check-final check-floorplan check-floorplan-final check-spares check-spares-final flow-timing flow-stage \
-        flow-clock-tree flow-clocks flow-image flow-image-routed flow-record flow-times flow-clean
+        flow-clock-tree flow-clocks flow-image flow-image-routed flow-record flow-times flow-clean \
+        flow-macro-timing flow-image-mbist
 
 # -------------------------------------------------------------------------
 #  Inputs by content
@@ -169,6 +170,21 @@ flow-timing: flow-place
 	  > /dev/null || { tail -20 $(FLOW_LOGS)/3_place_timing.log; exit 1; }
 	cat $(FLOW_REPORTS)/place_timing.txt
 
+# Worst setup at SS and hold at FF into the macro pins and out of their
+# read data, functional mode, from the routed database and its extraction
+flow-macro-timing:
+	@for corner in SS FF; do \
+	  ls $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$${corner}_nldm_*.lib* > $(FLOW_REPORTS)/macro_libs_$$corner.txt; \
+	  ls $(FLOW_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+	    >> $(FLOW_REPORTS)/macro_libs_$$corner.txt; \
+	  MACRO_LIBS=$(FLOW_REPORTS)/macro_libs_$$corner.txt MACRO_DB=$(FLOW_RESULTS)/6_final.odb \
+	    MACRO_SPEF=$(FLOW_RESULTS)/6_final.spef MACRO_SDC=constraints/func.sdc \
+	    MACRO_TABLE=$(FLOW_REPORTS)/macro_timing_$$corner.tsv \
+	    $(FLOW_TOOL) -threads 4 -exit scripts/macro_timing.tcl > $(FLOW_LOGS)/macro_timing_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/macro_timing_$$corner.log; exit 1; }; \
+	  echo "$$corner"; cat $(FLOW_REPORTS)/macro_timing_$$corner.tsv; \
+	done
+
 # -------------------------------------------------------------------------
 #  Stage reports and the run table
 # -------------------------------------------------------------------------
@@ -229,6 +245,13 @@ flow-image-routed: flow-final
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/6_final.def LEF_FILES="$(FLOW_LEFS)" \
 	  IMAGE_FILE=doc/layout_routed.png IMAGE_WIRES=1 $(FLOW_GUI_TOOL) -exit scripts/layout_image.tcl \
 	  > $(FLOW_LOGS)/6_final_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final_image.log; exit 1; }
+
+# Routed block with the memory test controller and the macro collars
+flow-image-mbist: flow-final
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/6_final.def LEF_FILES="$(FLOW_LEFS)" \
+	  IMAGE_FILE=doc/layout_mbist.png IMAGE_MARK="u_mbist*=1 *u_collar*=3 *mbist_stage*=1" \
+	  $(FLOW_GUI_TOOL) -exit scripts/layout_image.tcl \
+	  > $(FLOW_LOGS)/6_final_mbist_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final_mbist_image.log; exit 1; }
 
 # Run time of every stage from its log
 flow-times:
