@@ -647,12 +647,150 @@ after one edge), the revision bits as constants from time 0, the
 equivalence argument with ``write_phase`` unchanged, and the setup of
 the fabric paths (about 1.3 ns of budget).
 
-6 Cases not yet worked through
-==============================
+6 Memory test and boundary scan of release 1.5
+==============================================
 
+Release 1.5 adds the memory test and the macro boundary scan of
+specification 6.11 and the registers of interface 2.4. The cases were
+worked against the requirements, the interface and the specification
+after the RTL and the first layouts, not before them, and not by a
+review independent of the design. The cases were a start with a context
+enabled, with a commit pending and during a test, a core reset and a
+fabric reset during a test, ``test_mode`` raised during a test, each
+fault class in each macro shape, two macros failing in one cycle, the
+first failure at the last address, the power of the groups, the collar
+multiplexers in the functional paths at SS, hold on the collar and bypass
+paths at FF and capture with the bypass. Five findings were judged
+serious. The table gives each one with its failing case, its fix and
+what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A start after a failing test: the collars' sticky flags of the
+       earlier test reach the controller in the first four cycles after
+       the start, before the start's clear has reached the collars, and
+       would be taken as the first failure of the new test.
+     - serious
+     - The controller counts a flag only in a cycle where a read of the
+       test returns (6.11).
+     - bench ``test=zero_power,then=mbist``, the fault cases run back to
+       back, each checking the first failure's macro
+   * - M2
+     - A start while a profile is in a lane: the test holds the lane in
+       reset and the profile's reports are lost, while the model still
+       expects them.
+     - serious
+     - The core refuses a start while a context is enabled in the active
+       configuration (``REFUSED`` 1), and the software sequence disables
+       every context and waits for the last reports first (interface
+       2.4).
+     - bench section "start with contexts enabled"
+   * - M3
+     - Capture with the macros' read data unknown: scan can set a
+       collar's ``check`` flop, so the comparator would load the
+       unknown read data into the fail flag.
+     - serious
+     - The comparator and the fail flag are held off by ``test_mode``
+       itself, not only by flops that scan sets.
+     - ``make capture-final`` (no flop unknown after capture) and its
+       planted fault ``capture_macro_data``
+   * - M4
+     - A scan chain that ends on an observe flop: the flop has no clock
+       in the functional mode, so ``scan_out`` has no arrival there, and
+       the first 1.5 layout's views stopped on ``scan_out[10]``.
+     - serious
+     - The scan stitch ends no chain on an observe flop, as on a spare
+       flop or a synchronizer's first stage.
+     - ``make views`` and ``make check-views``
+   * - M5
+     - Power outside the macros, bound 20.66 mW with 1.03 mW left in 1.4:
+       the comparators switched with every functional read and the
+       observe trees with every macro access.
+     - serious
+     - The comparator reads the macro data only in a checked cycle, and
+       the observe trees their inputs only in test mode.
+     - sign-off ``power`` and ``goals``
+   * - M6
+     - The structural count found no functional driver for 12 macro
+       inputs of the first netlist, where synthesis had merged the
+       collar multiplexer into the lane's address multiplexer or given
+       the multiplexer and the observe tree two copies of one driver.
+     - moderate
+     - Synthesis keeps each collar in form, so one net feeds both. The
+       count follows repair buffers back to the net ahead of them.
+     - ``make observe-final`` and its planted fault ``observe_cut``
+   * - M7
+     - Tags wrap after 16 requests, so a start can carry the tag that
+       ``MBIST_STATUS`` already shows, and software would read an old
+       outcome as the new one.
+     - moderate
+     - Step 2 of the sequence commits the same configuration once more
+       as a spacer in that case (interface 2.4).
+     - the bench's sequence, which applies the rule at every start; how
+       often the spacer was needed was not counted
+   * - M8
+     - The tag, the refusal and the busy flag reached the status bus in
+       different cycles, so one copy could show the new tag with the
+       earlier refusal.
+     - moderate
+     - All three change on one edge.
+     - bench sections "start during a memory test" (``REFUSED`` 2 with
+       ``BUSY``) and "start with contexts enabled"
+   * - M9
+     - A fabric reset during a test: the results live in the core, so
+       clearing them at the fabric reset would need a crossing that the
+       block does not have.
+     - minor
+     - The test runs on, and the copy reads 0 until the next exchange
+       shows the core's results (interface 2.4).
+     - bench section "fabric reset during a memory test"
+   * - M10
+     - Two macros failing in one cycle, and a failure at the last
+       address of an element.
+     - minor
+     - The first failure names the lower macro number, and both fail
+       bits are set. Address 255 is captured as any other.
+     - bench fault cases "stuck-at 1 in two macros" and "at the last
+       address"
+   * - M11
+     - ``test_mode`` raised during a test: the macros are held idle and
+       the comparators off, and the sequencer runs on.
+     - minor
+     - None in the design: specification 6.5 requires both resets after
+       test mode, and they end the test.
+     - bench section "test mode during a memory test"
+   * - M12
+     - The spare check of the first routed 1.5 block found cells at the
+       report band entry 21.7 um from a spare, since the soft blockage
+       there kept spares out, and a core register of the register
+       slave's band 20.5 um from a core spare flop.
+     - moderate
+     - Spares may stand in a soft blockage, and the core spare groups of
+       the register slave's band are placed 3 um nearer (6.9).
+     - ``make check-floorplan-final`` (spare check)
+
+The timing of the collar multiplexers and of the bypass is covered by
+the sign-off run's setup and hold at every corner in both modes, and the
+cost on the worst macro paths against 1.4 is in the release 1.5 run
+record. The power of the groups is covered by ``make signoff-mbist``.
+
+7 Cases not yet worked through
+==============================
 
 The reviews did not work through zero-tap reports beyond the rule of
 specification 5.1, ``rpt_valid`` during a core reset, or scan and
 ``test_mode`` exit. The bench covers the first two in ``test=zero_power``
 and ``test=reset_core``. Scan shift is covered by the scan shift
-simulation of the layout flow. Leaving ``test_mode`` is not yet tested.
+simulation of the layout flow. Leaving test mode (shift, capture,
+``test_mode`` low and both resets, then traffic against the model) is
+tested by ``test=reset_core`` and by the section "test mode during a
+memory test" of ``test=zero_power,then=mbist``, on the RTL and, in the
+sign-off's gate-level runs, on the synthesized and the routed netlists.

@@ -344,8 +344,8 @@ covers. At SS, leakage is about seven times the TT figure.
 9 Test
 ======
 
-Scan is full: all 21,739 flops, the 118 spare flops included, are in 16
-chains, each within one clock domain, each with its own ``scan_in`` and
+Scan is full: all 23,051 flops, the 119 spare flops and the 192 observe
+flops of the macro collars included, are in 16 chains, each within one clock domain, each with its own ``scan_in`` and
 ``scan_out`` pin. The scan
 flops of ASAP7 (``SDFH``) have only an inverted output, so each flop of a
 chain holds the bit at ``scan_in`` inverted once more than the flop
@@ -355,9 +355,8 @@ table gives the chains.
 ========  ========  ======  =======================
 Chains    Clock     Flops   ``scan_out`` inverted
 ========  ========  ======  =======================
-0 to 13   core_clk  1,432   no
-14        core_clk  1,431   yes
-15        fab_clk   260     no
+0 to 14   core_clk  1,516   no
+15        fab_clk   311     yes
 ========  ========  ======  =======================
 
 The layout flow writes the order and polarity of every flop in
@@ -373,12 +372,15 @@ The layout flow writes the order and polarity of every flop in
 - In ``test_mode`` every macro's ``ce_in`` and the enable of its clock
   gate are held low, and the gate's test enable is tied low, so no macro
   is clocked in shift or capture. The memories are neither written nor
-  tested by scan, and scan does not reach the macro clock gates or the
-  logic whose only loads are macro inputs (specification 6.5).
+  tested by scan. From release 1.5 each macro's functional inputs are
+  folded into observe flops of its collar, and the lane logic reads its
+  read data from those flops in test mode (specification 6.5 and 6.11).
+  The memories and their clock gates are tested by the memory test
+  (section 15).
 - The core reset register is a scan flop, so the chains set the core
   reset. ``core_rst_n`` has no path around its synchronizer.
 - No chain ends on the first stage of a synchronizer, nor on a spare
-  flop. A spare flop is clocked in shift alone, through its group's gate,
+  flop or an observe flop, which has no clock in the functional mode. A spare flop is clocked in shift alone, through its group's gate,
   whose enable and test enable are ``scan_en``; in capture and in
   functional mode it holds, and only the next flop's scan input reads
   it.

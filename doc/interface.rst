@@ -103,7 +103,8 @@ another size, gets the two-cycle ERROR response: ``hreadyout`` low with
 register. From release 1.4, a write transfer to a read-only register
 (2) gets the same two-cycle ERROR response and changes no register;
 in releases 1.0 to 1.3 it was ignored and answered OKAY. ``hrdata`` is
-0 outside a read data phase.
+0 outside a read data phase. Release 1.5 maps 0x034 to 0x03C, which
+releases 1.0 to 1.4 answered with ERROR.
 
 2 Registers
 ===========
@@ -111,42 +112,55 @@ in releases 1.0 to 1.3 it was ignored and answered OKAY. ``hrdata`` is
 The registers below are 32 bits wide. Bits not listed read 0 and are
 ignored on writes. A write transfer to a read-only register (type RO:
 ``ID``, ``STATUS``, ``ERRORS``, ``ABSORBED``, ``DROPPED``, ``REPORTS``,
-``MON_MATCH``, ``MON_UPDATE``, ``MON_WAIT``) changes nothing and gets
+``MON_MATCH``, ``MON_UPDATE``, ``MON_WAIT``, ``MBIST_STATUS``,
+``MBIST_FAIL``) changes nothing and gets
 the two-cycle ERROR response of section 1.4 (from release 1.4;
 releases 1.0 to 1.3 answered it OKAY). Reads of those registers and every access to the RW
 registers are answered as before.
 
-===========  ==============  ====  ===========  ==========================
-Address      Name            Type  Reset        Contents
-===========  ==============  ====  ===========  ==========================
-0x000        ``ID``          RO    0x54524B02   31:8 block name 0x54524B,
-                                                7:0 REVISION (0x02)
-0x004        ``CTX_ENABLE``  RW    0x00000000   bit c enables context c
-0x008        ``THRESHOLD``   RW    0x00002040   7:0 DET_FACTOR, 15:8
-                                                FA_FACTOR, both u4.4
-0x00C        ``FILTER``      RW    0x00043232   3:0 GAIN_SHIFT, 7:4
-                                                CORR_SHIFT, 11:8
-                                                POWER_SHIFT, 15:12
-                                                NF_SHIFT, 18:16 MAX_AGE
-0x010        ``COMMIT``      RW    0x00000000   write: 2 CLEAR, 15:8 KEY,
-                                                starts a commit or a
-                                                clear; read: 0 PENDING,
-                                                1 OVERRUN, 7:4
-                                                TAG_WRITTEN
-0x014        ``STATUS``      RO    0x00000000   0 CONFIGURED, 7:4
-                                                TAG_APPLIED, 11:8
-                                                TAG_CLEARED
-0x018        ``ERRORS``      RO    0            15:0 profile errors
-0x01C        ``ABSORBED``    RO    0            15:0 absorbed candidates
-0x020        ``DROPPED``     RO    0            15:0 dropped candidates
-0x024        ``REPORTS``     RO    0            15:0 reports sent
-0x028        ``MON_MATCH``   RO    0            7:0 largest match latency
-0x02C        ``MON_UPDATE``  RO    0            7:0 largest update latency
-0x030        ``MON_WAIT``    RO    0            7:0 largest candidate wait
-===========  ==============  ====  ===========  ==========================
+===========  ==================  ====  ===========  ==========================
+Address      Name                Type  Reset        Contents
+===========  ==================  ====  ===========  ==========================
+0x000        ``ID``              RO    0x54524B03   31:8 block name 0x54524B,
+                                                    7:0 REVISION (0x03)
+0x004        ``CTX_ENABLE``      RW    0x00000000   bit c enables context c
+0x008        ``THRESHOLD``       RW    0x00002040   7:0 DET_FACTOR, 15:8
+                                                    FA_FACTOR, both u4.4
+0x00C        ``FILTER``          RW    0x00043232   3:0 GAIN_SHIFT, 7:4
+                                                    CORR_SHIFT, 11:8
+                                                    POWER_SHIFT, 15:12
+                                                    NF_SHIFT, 18:16 MAX_AGE
+0x010        ``COMMIT``          RW    0x00000000   write: 2 CLEAR, 15:8 KEY,
+                                                    starts a commit or a
+                                                    clear; read: 0 PENDING,
+                                                    1 OVERRUN, 7:4
+                                                    TAG_WRITTEN
+0x014        ``STATUS``          RO    0x00000000   0 CONFIGURED, 7:4
+                                                    TAG_APPLIED, 11:8
+                                                    TAG_CLEARED
+0x018        ``ERRORS``          RO    0            15:0 profile errors
+0x01C        ``ABSORBED``        RO    0            15:0 absorbed candidates
+0x020        ``DROPPED``         RO    0            15:0 dropped candidates
+0x024        ``REPORTS``         RO    0            15:0 reports sent
+0x028        ``MON_MATCH``       RO    0            7:0 largest match latency
+0x02C        ``MON_UPDATE``      RO    0            7:0 largest update latency
+0x030        ``MON_WAIT``        RO    0            7:0 largest candidate wait
+0x034        ``MBIST_CONTROL``   RW    0            write: 0 START, 3:2 SKIP,
+                                                    15:8 KEY; read: 0
+                                                    PENDING, 1 IGNORED, 3:2
+                                                    SKIP (2.4)
+0x038        ``MBIST_STATUS``    RO    0            0 BUSY, 1 DONE, 2 PASS, 3
+                                                    ABORTED, 5:4 REFUSED,
+                                                    11:8 TAG (2.4)
+0x03C        ``MBIST_FAIL``      RO    0            15:0 FAIL, 19:16 MACRO,
+                                                    27:20 ADDR, 30:28
+                                                    ELEMENT, 31 BACKGROUND
+                                                    (2.4)
+===========  ==================  ====  ===========  ==========================
 
 ``ID.REVISION`` is the revision of the layout: 0x01 for release 1.3,
-0x02 for release 1.4, which changed the metal layers alone.
+0x02 for release 1.4, which changed the metal layers alone, and 0x03 for
+release 1.5, a new layout.
 Each of its bits comes from one tie cell that a metal-only change can
 swap for the tie of the other value placed beside it, so a later
 revision built by a metal change reads its own number here, while bits
@@ -229,6 +243,67 @@ the core sends without software action. A copy is at most 40
 of a copy in one cycle, and the lane totals in it lag the lanes by two
 ``core_clk`` cycles.
 
+2.4 Memory test
+---------------
+
+A write to ``MBIST_CONTROL`` with ``START`` (bit 0) at 1 and ``KEY``
+(bits 15:8) at 0xA5, for example 0x0000A501, starts the memory test of
+specification 6.11. Any other write changes nothing. ``SKIP`` bit 2
+leaves out the tap state macros (group 0) and bit 3 the profile buffers
+(group 1); with both set the test ends at once and passes. A start is a
+request like a commit (2.1): accepted while ``PENDING`` is 0, it
+increments ``TAG_WRITTEN``, clears ``OVERRUN`` and ``IGNORED``, keeps
+``SKIP`` and sets ``PENDING``, which ``MBIST_CONTROL`` bit 0 repeats.
+While ``PENDING`` is 1 it is ignored and sets ``OVERRUN`` and ``IGNORED``.
+
+The core takes the start and either runs the test or refuses it. The
+outcome is in ``MBIST_STATUS``, a status copy (2.3). ``TAG`` is the tag
+of the last start the core took, and ``REFUSED`` the reason for its
+refusal, 0 for none.
+
+=======  ====================================================================
+REFUSED  Meaning
+=======  ====================================================================
+0        the start of ``TAG`` was taken and the test runs or ran
+1        refused, a context is enabled in the active configuration
+2        refused, a test was running, which goes on
+3        the last start write was ignored, a commit, clear or start was
+         pending (``MBIST_CONTROL.IGNORED``, read in the fabric domain)
+=======  ====================================================================
+
+``BUSY`` is 1 while a test runs, ``DONE`` once it has ended, and ``PASS``
+with ``DONE`` if no read failed. ``MBIST_FAIL.FAIL`` has bit ``m`` set
+for every macro ``m`` that failed a read, numbered as in specification
+6.11. ``MACRO``, ``ADDR``, ``ELEMENT`` (0 to 5) and ``BACKGROUND`` (0
+solid, 1 checkerboard) give the first failure, 0 when none failed. A
+refused start changes none of these. The results hold until the next
+test starts or a core reset clears them, and a fabric reset clears the
+copy until the next exchange. ``ABORTED`` is set when a copy that shows a
+test running is followed by one that shows none running and none done,
+which a core reset gives, and it is cleared by the next accepted start
+and by the fabric reset.
+
+A test is made as follows:
+
+1. Disable every context: write 0 to ``CTX_ENABLE`` and commit (2.1),
+   then wait until the last reports have been sent, about one symbol
+   time after the last profile beat.
+2. Read ``COMMIT`` (``w`` = ``TAG_WRITTEN``, ``PENDING`` 0) and
+   ``MBIST_STATUS``. If its ``TAG`` equals ``w + 1`` (modulo 16), commit
+   the same configuration once more as a spacer and read again.
+3. Write 0x0000A501, with ``SKIP`` if wanted, to ``MBIST_CONTROL`` and
+   read it until ``PENDING`` is 0. If ``IGNORED`` is 1, start again at 2.
+4. Read ``MBIST_STATUS`` until ``TAG`` is ``w + 1``. ``REFUSED`` then
+   says whether the test runs.
+5. Read ``MBIST_STATUS`` until ``BUSY`` is 0. With ``DONE`` at 1,
+   ``PASS`` and ``MBIST_FAIL`` give the result. With ``DONE`` at 0 and
+   ``ABORTED`` at 1, a core reset ended the test.
+6. Commit the configuration to resume tracking. No reset is needed.
+
+The test of all 16 macros takes 10,250 ``core_clk`` cycles in the core.
+The bench measured 10,295 from the start write to the first read of
+``DONE``.
+
 3 Orderings
 ===========
 
@@ -286,4 +361,20 @@ clear overlapping a fabric reset       may or may not reach the core; the
                                        and TAG_WRITTEN
 beat with an unexpected bin or set     the profile is abandoned, ERRORS
                                        counts it
+memory test start while a context is   refused, REFUSED 1; tracking and the
+enabled                                last results unchanged
+start while a commit, clear or start   ignored, OVERRUN and IGNORED set,
+is pending                             REFUSED reads 3
+start during a test                    refused, REFUSED 2; the running test
+                                       goes on to its own result
+commit or clear during a test          taken as outside a test; a commit
+                                       applies from the test's end
+profile beat during a test             not taken, ``prof_ready`` low until
+                                       the test ends; no report is sent
+core reset during a test               the test ends, its results clear,
+                                       ABORTED set by the next copy
+fabric reset during a test             the test goes on; the copy reads 0
+                                       until the next exchange
+two macros failing in one cycle        both FAIL bits set; MACRO names the
+                                       lower number
 =====================================  ======================================

@@ -631,12 +631,20 @@ of each, since a scan flop in shift takes ``scan_in`` instead of its
 reset. After both the block behaves as from power-up, with every context
 disabled until software commits a configuration.
 
-Scan reaches every flop and every register clock gate. It does not
-reach the macro clock gates, whose enable and test enable are low in
-test mode, nor the logic whose only loads are macro inputs (``ce_in``,
-``we_in``, address and write data), and the macros' read data are
-unknown in capture. Faults there, such as a macro gate stuck closed,
-are left to a functional test. The block has no memory test mode.
+Scan reaches every flop and every register clock gate. From release
+1.5 it also observes the macros' boundary (6.11). In test mode every
+functional input of each macro (``ce_in``, ``we_in``, address, write data
+and the enable of its clock gate, which ``ce_in`` shares) is taken ahead
+of the test-mode forcing and the collar multiplexer and folded into an
+observe flop of the macro's collar, and the lane logic reads its read
+data from those flops instead of the macro's unknown outputs. One capture
+cycle therefore leaves no flop unknown. The observe flops are clocked in
+test mode alone, through a gate whose enable is ``test_mode`` and whose
+test enable is ``scan_en``. Scan still does not clock the macros, so a
+defect in a macro or in its clock gate is found by the memory test of
+6.11 and by no scan pattern. Neither reaches the macros' read data paths
+in the functional mode beyond the collar's multiplexer, which the memory
+test passes through only to its own comparator.
 
 6.6 Synchronizers
 -----------------
@@ -1275,6 +1283,112 @@ layout measures every standard cell against the free spares alone: no
 cell stands beyond 20 um of a free spare of any type (the worst is
 19.8 um, as in 1.3), since the next group, ``regs_05``, stands 4.9 um
 from ``regs_03``.
+
+6.11 Memory test and macro boundary scan
+----------------------------------------
+
+Release 1.5 adds a memory built-in self-test (MBIST) of all 16 macros at
+speed, started from the register slave (interface 2.4), and the macro
+boundary scan of 6.5. It keeps the outline, pins, pin order and ports of
+1.4, and the function of 1.4 otherwise. ``ID`` reads 0x54524B03, the
+revision from its ties as in 6.9.
+
+**Structure.** The controller ``trk_mbist`` runs on ``core_clk`` in the
+functional mode. Its broadcast of one access a cycle (active, clear,
+group, access, write, data value, background and address, 15 bits) takes
+one register in each lane, and each collar's sticky fail flag takes one
+register back, so a flag reaches the controller four cycles after its
+read left the controller's register. A collar (``trk_sram_collar``)
+stands in each macro wrapper. It holds the multiplexers in front of the
+macro inputs, the expected word of the last read and the comparator,
+which sets the fail flag on a mismatch. No read data leave the collar.
+The macro is enabled through its clock gate as in the functional mode,
+so a gate stuck closed fails the test.
+
+The macros are numbered four a lane, ``4 x lane`` for profile buffer 0,
+then buffer 1, tap macro A and tap macro B.
+
+**Algorithm.** Each group runs March C- over two backgrounds, the solid
+word (0) and the checkerboard of the logical word (bit ``b`` of word
+``a`` is ``(b + 1 + a) mod 2``, so 0x5555 on even words and 0xAAAA on odd
+ones). A value of 1 is the background inverted. The elements are listed
+in the table, one access a cycle with no gap between elements,
+backgrounds or groups.
+
+=======  =========  ==========  ======
+Element  Order      Operations  Cycles
+=======  =========  ==========  ======
+0        up         w0          256
+1        up         r0, w1      512
+2        up         r1, w0      512
+3        down       r0, w1      512
+4        down       r1, w0      512
+5        up         r0          256
+=======  =========  ==========  ======
+
+Group 0 is the eight tap state macros (256x64), group 1 the eight
+profile buffers (256x32), each group's macros in lockstep. Group 0 runs
+first. A group takes 2 x 2,560 access cycles, and with one start cycle,
+six cycles to collect the last flags and three to release the macros the
+whole test takes 10,250 ``core_clk`` cycles from the cycle in which the
+core takes the start. Every bit of every word is written and read back,
+bits 31:24 of the profile buffers included, which the function writes as
+0. The first failure is the first read whose flag rises in the
+controller. Where several macros fail in that cycle, it names the lowest
+macro number, and ``MBIST_FAIL`` has a bit for each.
+
+**Power.** Only one group is accessed at a time, each of its macros in
+every cycle. At the full-rate figures of the specification's limits the
+eight tap state macros take 32 mW and the eight profile buffers 20 mW,
+against 52 mW for all 16 at once. The distributor, lanes and report unit
+stand in reset during the test, so the logic outside the macros draws
+little beyond the idle power. The measured power of the first group, the
+larger, is in the run record.
+
+**During and after a test.** While a test runs, the distributor, the
+lanes and the report unit are held in reset, so ``prof_ready`` is low and
+no report is sent. The counters, the monitors, the configuration and the
+register slave run on the core reset alone and keep their values. After
+the test every context is fresh (4.2), as after a core reset, and
+tracking resumes with the active configuration, which software sets with
+a commit. A commit taken during a test is applied and used from the
+test's end. The results are kept in the core until the next start or a
+core reset, and reach software through the status exchange (6.3).
+
+**Start and refusal.** A keyed write of ``MBIST_CONTROL`` is a request
+like a commit (6.2). It is ignored while a commit, clear or start is
+pending, as a commit is. The core refuses it while a test runs or while
+any context is enabled in the active configuration, and keeps the reason
+until the next start. A profile still in a lane when a test starts is
+lost, so software disables every context, commits, and waits for the last
+reports before it starts a test (integration notes, section 15).
+
+**Resets.** A core reset ends a test and clears its results. The fabric
+side sees a status copy with the test running followed by one that shows
+it neither running nor done, and sets ``ABORTED``. A fabric reset does
+not reach the core: the test runs on, and the status copy reads 0 until
+the next exchange, which shows the test again. ``test_mode`` raised
+during a test holds every macro idle and the comparators off. Leaving
+test mode requires both resets (6.5), which end the test.
+
+**Boundary scan.** The collar of a tap state macro has 16 observe flops
+and that of a profile buffer 8. Input ``i`` of the list (enable, write,
+address, write data, in that order from bit 0) is folded by XOR into
+flop ``i mod N``, and read data bit ``j`` in test mode is flop ``j mod
+N``. The folding inputs and the comparator's read data are gated, by
+``test_mode`` and by a checked read, so that neither switches in the
+functional mode. The collars add 768 expected-word flops, 192 observe
+flops and 32 fail and check flops. With the controller, the lane stages
+and the new registers of the register slave the synthesized netlist has
+22,932 flops, 1,311 more than release 1.4's.
+
+**Placement.** The controller shares the distributor's fence at the inner
+corner of the L, where the four lanes' beat buses start too, so each
+lane's broadcast register is about as far from it as the lane's first
+beat register. Each collar lies in its lane's fence and follows its
+macro's pins on the left edge, which all of its multiplexer outputs and
+comparator inputs connect to. The run record shows both on the layout
+picture.
 
 7 Flow control
 ==============

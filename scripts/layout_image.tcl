@@ -59,12 +59,15 @@ proc draw_layout {} {
     return
   }
 
-  # Cells of an ECO, named by IMAGE_MARK patterns, in one colour alone,
+  # Cells named by IMAGE_MARK patterns, each in colour 3 or the one that
+  # follows it after an equals sign,
   # and the nets that it routed (IMAGE_NETS), over the area IMAGE_AREA
   # (x0 y0 x1 y1 in um) or the whole block
   if {[info exists ::env(IMAGE_MARK)]} {
     foreach pattern $::env(IMAGE_MARK) {
-      select -type Inst -name $pattern -highlight 3
+      set group 3
+      regexp {^(.*)=([0-7])$} $pattern -> pattern group
+      select -type Inst -name $pattern -highlight $group
     }
     if {[info exists ::env(IMAGE_NETS)]} {
       gui::set_display_controls "Nets/Signal" visible true
