@@ -685,7 +685,10 @@ proc spare_clock_of {net} {
 
 # The register slave's fence holds the core side of the crossings too.
 # Its core_clk registers beyond the reach of a core_clk spare flop get a
-# core_clk group in the fence, the farthest first.
+# core_clk group in the fence, the farthest first. The fence is a narrow
+# band along the left edge, along which detailed placement moved one of
+# them 3.5 um further from its group, so these groups stand 3 um nearer.
+set clock_reach [expr {$reach - 3.0}]
 set registers {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] == "NULL" || [string match spare_* [$inst getName]] || [$inst getGroup] == "NULL" ||
@@ -706,7 +709,7 @@ for {set added 0} {$added < 20} {incr added} {
     foreach centre [expr {[info exists flop_centres($clock)] ? $flop_centres($clock) : {}}] {
       set best [expr {min($best, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
     }
-    if {$best > $reach && $best > $worst} {
+    if {$best > $clock_reach && $best > $worst} {
       set worst $best
       set far $register
     }
@@ -716,7 +719,7 @@ for {set added 0} {$added < 20} {incr added} {
   }
   lassign $far x y clock fence
   lassign [spare_site_near $points($fence) $x $y] site_x site_y
-  if {abs($site_x - $x) + abs($site_y - $y) > $reach} {
+  if {abs($site_x - $x) + abs($site_y - $y) > $clock_reach} {
     utl::warn FLW 829 "No $clock group can stand within the reach of a register at ([format %.1f $x], [format %.1f $y])"
     break
   }
