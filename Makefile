@@ -62,9 +62,11 @@ capture-final: flow-final
 observe-final: flow-final
 	$(MAKE) --no-print-directory check-observe SCAN_ODB=$(FLOW_RESULTS)/6_final.odb SCAN_DIR=build/scan_final
 
-# Structural count on a netlist of the layout: NETLIST=build/scan/3_place.v
-OBSERVE_LIBERTY = $(SYNTH_KIT)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* \
-  $(SYNTH_KIT)/lib/NLDM/fakeram7_256x32.lib $(SYNTH_KIT)/lib/NLDM/fakeram_256x64.lib
+# Structural count on a netlist of the layout: NETLIST=build/scan/3_place.v.
+# The cell functions come from the installed platform, which a sign-off
+# fault's copy of the project also sees.
+OBSERVE_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 check-observe: $(NETLIST) scripts/check_observe.py
 	python3 scripts/check_observe.py --netlist $(NETLIST) --liberty $(OBSERVE_LIBERTY) \

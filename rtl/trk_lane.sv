@@ -469,7 +469,8 @@ module trk_lane
 
   // The broadcast and the fail flags take one register each way between
   // the controller and the lane's collars. Both run on the core reset,
-  // since the lane itself is held in reset during a test.
+  // since the lane itself is held in reset during a test, and load only
+  // around a test.
   trk_mbist_op_t mbist_stage;
   logic [3:0]    macro_fail;
 
@@ -477,7 +478,7 @@ module trk_lane
     if (core_rst) begin
       mbist_stage <= '0;
       mbist_fail  <= '0;
-    end else begin
+    end else if (mbist_op.active | mbist_stage.active) begin
       mbist_stage <= mbist_op;
       mbist_fail  <= macro_fail;
     end

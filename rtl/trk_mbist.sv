@@ -149,11 +149,16 @@ module trk_mbist
     op_next.addr    = addr;
   end
 
+  // The broadcast and the fail pipeline load only while a test runs
+  logic running;
+
+  assign running = phase != PHASE_IDLE;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       op         <= '0;
       op_element <= 3'd0;
-    end else begin
+    end else if (running | start) begin
       op         <= op_next;
       op_element <= element;
     end
@@ -180,7 +185,7 @@ module trk_mbist
     if (rst) begin
       info      <= '0;
       fail_seen <= '0;
-    end else begin
+    end else if (running) begin
       info[0].read    <= op.active & op.access & ~op.write;
       info[0].addr    <= op.addr;
       info[0].element <= op_element;

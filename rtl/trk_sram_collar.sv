@@ -58,20 +58,31 @@ module trk_sram_collar
   // -----------------------------------------------------------------------
 
   logic             check;
+  logic             expected_value;
+  logic             expected_background;
+  logic             expected_odd;
   logic [WIDTH-1:0] expected;
   logic             mismatch;
 
   always_ff @(posedge clk) begin
     if (rst)
       check <= 1'b0;
-    else
+    else if (op.active | check)
       check <= selected & op.access & ~op.write & ~test_mode;
   end
 
+  // The expected word follows from the access's value, background and
+  // word parity, so three flops hold it
   always_ff @(posedge clk) begin
-    if (selected & op.access)
-      expected <= pattern;
+    if (selected & op.access) begin
+      expected_value      <= op.value;
+      expected_background <= op.background;
+      expected_odd        <= op.addr[0];
+    end
   end
+
+  assign expected = {WIDTH{expected_value}} ^
+                    (expected_background ? ({(WIDTH / 2){2'b01}} ^ {WIDTH{expected_odd}}) : '0);
 
   // The comparator sees the read data only in a checked cycle, so that it
   // does not switch with every functional read. The read data are unknown
