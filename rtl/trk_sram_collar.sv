@@ -140,4 +140,8 @@ module trk_sram_collar
 
   assign rdata = test_mode ? bypass : macro_rdata;
 
+  // The observe flops are clocked in test mode alone
+  assert property (@(posedge observe_clk) test_mode !== 1'b0)
+    else $error("trk_sram_collar: observe flops clocked outside test mode");
+
 endmodule

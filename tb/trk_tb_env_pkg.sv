@@ -38,6 +38,8 @@ package trk_tb_env_pkg;
   localparam int UPDATE_BOUND   = 10;
   localparam bit [31:0] CLEAR_WORD = 32'h0000_5A04;
   localparam bit [31:0] MBIST_START = 32'h0000_A501;
+  localparam bit [31:0] MBIST_NOT_STARTS [4] = '{32'h0000_0001, 32'h0000_A500, 32'h0000_A401,
+                                                 32'hFFFF_25FF};
   localparam bit [31:0] SKIP_TAP    = 32'h0000_0004;
   localparam bit [31:0] SKIP_BUFFER = 32'h0000_0008;
 
@@ -4195,6 +4197,21 @@ package trk_tb_env_pkg;
       mbist_expect_refused(1, earlier_status, section);
       wait_drain();
       check_status(1'b0);
+      end_section();
+
+      // Writes of MBIST_CONTROL without the key or without START start
+      // nothing, and the register reads as before
+      begin_section("memory test writes without a start");
+      ahb_read(ADDR_MBIST_STATUS, earlier_status);
+      foreach (MBIST_NOT_STARTS[n])
+        ahb_write(ADDR_MBIST_CONTROL, MBIST_NOT_STARTS[n]);
+      ahb_read(ADDR_COMMIT, value);
+      if (value[0])
+        fail($sformatf("COMMIT %08h: a write of MBIST_CONTROL without a keyed start made a request", value));
+      wait_fab(60);
+      ahb_read(ADDR_MBIST_STATUS, status);
+      if (status != earlier_status)
+        fail($sformatf("MBIST_STATUS %08h after writes without a start, %08h before", status, earlier_status));
       end_section();
 
       // A start right behind a commit finds the commit pending
