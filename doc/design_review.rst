@@ -713,10 +713,16 @@ what covers it.
    * - M5
      - Power outside the macros, bound 20.66 mW with 1.03 mW left in 1.4:
        the comparators switched with every functional read and the
-       observe trees with every macro access.
+       observe trees with every macro access. With both gated, the first
+       whole sign-off run still read 21.50 mW, 0.94 mW of it in the 768
+       flops of the collars' expected words, which were clocked in every
+       cycle.
      - serious
      - The comparator reads the macro data only in a checked cycle, and
-       the observe trees their inputs only in test mode.
+       the observe trees their inputs only in test mode. Each collar
+       keeps only the value, background and word parity of the expected
+       word, and the controller's pipeline and the lane stages load only
+       around a test.
      - sign-off ``power`` and ``goals``
    * - M6
      - The structural count found no functional driver for 12 macro

@@ -1300,7 +1300,8 @@ one register in each lane, and each collar's sticky fail flag takes one
 register back, so a flag reaches the controller four cycles after its
 read left the controller's register. A collar (``trk_sram_collar``)
 stands in each macro wrapper. It holds the multiplexers in front of the
-macro inputs, the expected word of the last read and the comparator,
+macro inputs, what it needs of the expected word of the last read and
+the comparator,
 which sets the fail flag on a mismatch. No read data leave the collar.
 The macro is enabled through its clock gate as in the functional mode,
 so a gate stuck closed fails the test.
@@ -1377,10 +1378,13 @@ address, write data, in that order from bit 0) is folded by XOR into
 flop ``i mod N``, and read data bit ``j`` in test mode is flop ``j mod
 N``. The folding inputs and the comparator's read data are gated, by
 ``test_mode`` and by a checked read, so that neither switches in the
-functional mode. The collars add 768 expected-word flops, 192 observe
-flops and 32 fail and check flops. With the controller, the lane stages
-and the new registers of the register slave the synthesized netlist has
-22,932 flops, 1,311 more than release 1.4's.
+functional mode. Each collar keeps the expected word as the value,
+background and word parity of its read (three flops), so the collars
+add 48 flops for it, 192 observe flops and 32 fail and check flops. The
+controller's broadcast and fail pipeline and the lane stages load only
+around a test. With the new registers of the register slave the
+synthesized netlist has 22,212 flops, 591 more than release 1.4's, and
+89,076 cells, 10,303 more.
 
 **Placement.** The controller shares the distributor's fence at the inner
 corner of the L, where the four lanes' beat buses start too, so each

@@ -297,34 +297,41 @@ def main():
                 constants[connections['L'][0]] = 0
         return constants
 
-    # A net behind buffers stands for the net ahead of them, since repair
-    # may feed one signal to two pins of a cell over different buffers
+    # A net behind buffers or inverters stands for the net ahead of them,
+    # with the number of inversions, since repair may feed one signal to two
+    # pins of a cell over different buffers
     roots = {}
 
     def root(net):
+        if net in roots:
+            return roots[net]
         start = net
+        inverted = 0
         for _ in range(args.depth):
             driver = drivers.get(net)
             if driver is None or driver[0] == '=':
                 break
             cell = instances[driver[0]][0]
             node = functions.get((cell, driver[1]), (None,))[0]
-            if node is None or node[0] != 'pin':
+            if node is not None and node[0] == 'not' and node[1][0] == 'pin':
+                node = node[1]
+                inverted ^= 1
+            elif node is None or node[0] != 'pin':
                 break
             net = instances[driver[0]][1][node[1]][0]
-        roots[start] = net
-        return net
+        roots[start] = (net, inverted)
+        return roots[start]
 
     # For each input pin, whether its net can change the output and whether
-    # it changes the output whatever the other nets hold. A net on two pins
-    # of one cell counts once.
+    # it changes the output whatever the other nets hold. Pins on one net,
+    # or on buffered or inverted copies of it, take one variable.
     def influence(instance, output, constants):
         cell, connections = instances[instance]
         node, inputs = functions[(cell, output)]
-        net_of_pin = {one: roots.get(connections[one][0]) or root(connections[one][0])
-                      for one in inputs if one in connections}
-        fixed = {one: constants.get(net) for one, net in net_of_pin.items() if constants.get(net) is not None}
-        free_nets = sorted({net for one, net in net_of_pin.items() if one not in fixed})
+        root_of_pin = {one: root(connections[one][0]) for one in inputs if one in connections}
+        fixed = {one: constants.get(connections[one][0]) for one in root_of_pin
+                 if constants.get(connections[one][0]) is not None}
+        free_nets = sorted({root_of_pin[one][0] for one in root_of_pin if one not in fixed})
         by_net = {}
         for net in free_nets:
             others = [other for other in free_nets if other != net]
@@ -336,12 +343,13 @@ def main():
                 for value in (0, 1):
                     setting[net] = value
                     assignment = dict(fixed)
-                    assignment.update({one: setting[net_of_pin[one]] for one in net_of_pin if one not in fixed})
+                    assignment.update({one: setting[root_of_pin[one][0]] ^ root_of_pin[one][1]
+                                       for one in root_of_pin if one not in fixed})
                     results.append(evaluate(node, assignment))
                 combinations += 1
                 changes += results[0] != results[1]
             by_net[net] = (changes > 0, changes == combinations)
-        return {one: by_net[net] for one, net in net_of_pin.items() if net in by_net}
+        return {one: by_net[root_of_pin[one][0]] for one in root_of_pin if root_of_pin[one][0] in by_net}
 
     # Functional view: the collars pass the lanes' inputs
     functional = seeds(0)
@@ -388,8 +396,8 @@ def main():
             if (cell, output) not in functions:
                 return net
             effect = influence(instance, output, functional)
-            passing = {root(net_of(instance, pin)) for pin, (changes, alone) in effect.items() if alone}
-            changing = {root(net_of(instance, pin)) for pin, (changes, alone) in effect.items() if changes}
+            passing = {root(net_of(instance, pin))[0] for pin, (changes, alone) in effect.items() if alone}
+            changing = {root(net_of(instance, pin))[0] for pin, (changes, alone) in effect.items() if changes}
             if len(changing) != 1 or len(passing) != 1:
                 return net
             net = passing.pop()

@@ -308,3 +308,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/mutant_macro_enable.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mutant_observe_clock.patch"
+fails = "bench"

@@ -29,6 +29,9 @@ def main():
         print("capture_macro_data: no read data bus on the macro")
         return 1
     read_bit = bits.group(1).split(',')[-1].strip()
+    if read_bit.startswith('\\'):
+        read_bit += ' '
+
 
     flop = re.search(r'(SDFH\w+ \\g_lane\[0\]\.u_lane\.g_shallow\.tap_a_data\[0\]\S*\s*\(.*?\.D\()([^)]*)(\))', text, re.S)
     if not flop:
@@ -36,7 +39,7 @@ def main():
         return 1
     text = text[:flop.start(2)] + read_bit + text[flop.end(2):]
     open(path, 'w').write(text)
-    print("capture_macro_data: tap_a_data[0] of lane 0 now reads %s" % read_bit)
+    print("capture_macro_data: tap_a_data[0] of lane 0 now reads %s" % read_bit.strip())
     return 0
 
 
