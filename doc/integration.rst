@@ -15,13 +15,13 @@ notch of its L-shaped outline, sends one report per context to the timing
 and frequency loops, and is configured over AHB-Lite. It has two
 asynchronous clocks, ``core_clk`` at 1.0 GHz and ``fab_clk`` at 400 MHz,
 16 SRAM macros of the current memory release, full scan in 16 chains,
-and supply pins on M9. From release 1.3 it also holds 118 groups of
-spare cells for a metal-only change (section 13), and release 1.4 is
-such a change (section 14). The figures below are those of release 1.4,
-the metal change of the routed 1.3 block of netlist ``85848b434f7e``,
-from the whole sign-off run of its ECO configuration with ``--record``
-(working tree at commit ``9e40710``), unless a section names another
-source.
+and supply pins on M9. From release 1.3 it also holds groups of spare
+cells for a metal-only change (section 13), release 1.4 was such a
+change (section 14), and release 1.5 is a new layout with a memory test
+and macro boundary scan (section 15). The figures below are those of
+release 1.5, netlist ``197666b82ba6``, from the whole sign-off run with
+``--record`` (working tree at commit ``18b688f``), unless a section
+names another source.
 
 2 Outline
 =========
@@ -164,30 +164,30 @@ corner.
 ========
 
 Each clock has its own tree inside the block, built from LVT buffers on
-M4 to M7. The table gives the mean clock arrival at the registers and
-the worst port register's distance from it, from the sign-off run, with
-the spread over all registers from the project's clock report on the
-flow's extraction of the same block.
+M4 to M7. The table gives the mean clock arrival at the registers, the
+spread over all registers and the worst port register's distance from
+the mean, from the project's clock report on the flow's extraction of
+the 1.5 block (``make flow-clocks``).
 
 ==========  ======  ========  ========  ========  =========  ===========
 Clock       Corner  Mean      Min       Max       Skew       Port reg.
                     (ps)      (ps)      (ps)      (ps)       from mean
 ==========  ======  ========  ========  ========  =========  ===========
-core_clk    SS      382.7     366.3     395.2     28.9       9.8
-core_clk    FF      221.3     208.6     230.2     21.5       9.4
-fab_clk     SS      233.3     221.8     233.1     11.4       4.7
-fab_clk     FF      124.2     115.8     126.3     10.5       4.7
+core_clk    SS      367.1     352.0     379.6     27.7       8.1
+core_clk    FF      208.9     196.9     217.7     20.8       8.3
+fab_clk     SS      225.7     221.7     228.1     6.4        4.0
+fab_clk     FF      121.1     118.4     124.1     5.7        3.0
 ==========  ======  ========  ========  ========  =========  ===========
 
-The mean is sign-off's figure, and min, max, skew and the port
-register column are the clock report's (sign-off's port skew is
-13.9 ps, in shift), over 21,479 ``core_clk`` and 260 ``fab_clk``
-registers, the 118 spare flops included. The worst clock pin slew is
-27.4 ps at TT in sign-off and 42.8 ps over all corners in the clock
-report. Every SRAM is clocked through its own clock gate, which the
-tree balances through, and the SRAM clock pins arrive between 18.0 ps
-before and 8.3 ps after the mean at SS. No SRAM is clocked in test mode.
-The spare groups' gates add 118 sinks to the trees (section 13).
+Sign-off reads a mean ``core_clk`` latency of 367.6 ps at SS and a port
+skew of 13.0 ps. The report counts 22,022 ``core_clk`` and 310
+``fab_clk`` registers, the 120 spare flops and the 192 observe flops
+included. The worst clock pin slew is 31.4 ps at TT in sign-off and
+42.7 ps over all corners in the clock report. Every SRAM is clocked
+through its own clock gate, which the tree balances through, and the
+SRAM clock pins arrive between 15.8 ps before and 11.2 ps after the mean
+at SS. No SRAM is clocked in test mode. The spare groups' gates add 120
+sinks to the trees (section 13), and the collars' observe gates 16.
 
 6 Port budgets
 ==============
@@ -307,14 +307,14 @@ The macros' supply pins on M4 join M5 straps of their own, which reach
 the core grid on M6.
 
 The static drop was analysed at TT (0.7 V) at the power of the sign-off
-workload, 89.93 mW, with every M9 pin shape an ideal source. Each macro
-took the full-rate figure of the specification (4.0 mW for each 256x64,
-2.5 mW for each 256x32) on top of its own workload power from its
-typical view, 70.30 mW for the 16 macros. The worst drop was 0.94%
-(6.61 mV) on VDD and 0.97% (6.78 mV) on VSS, both near (170.2, 118.5)
-um. The limit of 2.5% covers the whole path from the chip's bumps, so
-the chip's grid must bring the supply to the block's M9 pins within the
-remaining 1.53% (10.7 mV at 0.7 V).
+workload, 90.68 mW in release 1.5, with every M9 pin shape an ideal
+source. Each macro took the full-rate figure of the specification (4.0
+mW for each 256x64, 2.5 mW for each 256x32) on top of its own workload
+power from its typical view, 70.34 mW for the 16 macros. The worst drop
+was 0.96% (6.73 mV), and 1.13% during the memory test (section 15). The
+limit of 2.5% covers the whole path from the chip's bumps, so the chip's
+grid must bring the supply to the block's M9 pins within the remaining
+1.37% (9.6 mV at 0.7 V).
 
 The table gives the block's power for the chip's power plan, at TT from
 the activity of the routed netlist (sections 12 and 13 compare 1.1 and
@@ -325,11 +325,11 @@ they are estimates.
 ==========================  ==========  ==========  ==========
 Figure                      Workload    Idle        Leakage
 ==========================  ==========  ==========  ==========
-block, sign-off figure      89.93 mW    9.50 mW     2.22 mW
-of which macros             70.30 mW    2.06 mW     2.06 mW
+block, sign-off figure      90.68 mW    10.03 mW    2.28 mW
+of which macros             70.34 mW    2.06 mW     2.06 mW
 of which full-rate          52.00 mW    none
 addition
-outside the macros          19.63 mW    7.44 mW     0.16 mW
+outside the macros          20.34 mW    7.97 mW     0.22 mW
 ==========================  ==========  ==========  ==========
 
 The workload is the bench's ``test=workload`` run, sustained traffic of
@@ -344,7 +344,7 @@ covers. At SS, leakage is about seven times the TT figure.
 9 Test
 ======
 
-Scan is full: all 23,051 flops, the 119 spare flops and the 192 observe
+Scan is full: all 22,332 flops, the 120 spare flops and the 192 observe
 flops of the macro collars included, are in 16 chains, each within one clock domain, each with its own ``scan_in`` and
 ``scan_out`` pin. The scan
 flops of ASAP7 (``SDFH``) have only an inverted output, so each flop of a
@@ -355,8 +355,9 @@ table gives the chains.
 ========  ========  ======  =======================
 Chains    Clock     Flops   ``scan_out`` inverted
 ========  ========  ======  =======================
-0 to 14   core_clk  1,516   no
-15        fab_clk   311     yes
+0 and 1   core_clk  1,469   yes
+2 to 14   core_clk  1,468   no
+15        fab_clk   310     no
 ========  ========  ======  =======================
 
 The layout flow writes the order and polarity of every flop in
@@ -404,7 +405,7 @@ The hand-off has these limits:
 - Sign-off ran the DRC deck on 116 of the die's 576 windows, the sample
   that the command draws for a die of this size. 70,806 markers in 14
   rules that stock blocks also break were not judged.
-- Hold at FF is +9.3 ps inside the block. Flat timing at the chip level
+- Hold at FF is +9.6 ps inside the block. Flat timing at the chip level
   can read hold a few picoseconds worse.
 - The two handshake synchronizers into ``core_clk`` have three stages,
   and their mean time between failures is an estimate from library
@@ -601,3 +602,54 @@ Liberty, SS and FF   rebuilt from the patched layout
 netlist, SPEF, GDS   rebuilt; the netlist is the 1.3 netlist with 20
                      connections changed
 ===================  ======================================================
+
+15 Changes in release 1.5
+=========================
+
+Release 1.5 is a new layout of the RTL on the outline, pins and pin
+order of 1.4. It adds the memory test and the macro boundary scan of
+specification 6.11, and ``ID`` reads 0x54524B03. The table gives what
+changed from 1.4 to 1.5.
+
+===================  ======================================================
+Item                 Change from 1.4 to 1.5
+===================  ======================================================
+registers            ``MBIST_CONTROL`` (0x034, RW), ``MBIST_STATUS``
+                     (0x038, RO) and ``MBIST_FAIL`` (0x03C, RO), which
+                     1.4 answered with ERROR (interface 2.4); every other
+                     register as in 1.4
+software             the sequence of interface 2.4: disable every context
+                     and commit, wait for the last reports, start with
+                     0x0000A501, poll ``MBIST_STATUS`` for the start's tag
+                     and then for ``DONE``, read ``MBIST_FAIL``, commit
+                     the configuration to resume; no reset is needed
+test time            10,250 ``core_clk`` cycles in the core for all 16
+                     macros, 10,290 from the start write to the status
+                     read that shows it done in the bench; ``SKIP`` halves
+                     it for one group
+power in the test    88.92 mW at TT over the first group with the full
+                     rate of the eight tap state macros, IR drop 1.13%;
+                     the lanes held in reset clock their flops in every
+                     cycle (``runs/``, release 1.5)
+function             ``prof_ready`` is low and no report is sent while a
+                     test runs; counters, monitors and configuration are
+                     kept; every context is fresh after it
+scan                 192 observe flops in the chains, 15 core chains of
+                     1,468 or 1,469 flops and one fabric chain of 310; in
+                     test mode the lane logic reads each macro's read data
+                     from its collar's observe flops
+timing               the collar multiplexers stand in every macro input
+                     path; every macro path keeps 127 ps of setup at SS
+                     and 17 ps of hold at FF (``runs/``, release 1.5)
+LEF, pins            unchanged; ``make check-views`` holds pins, pin order
+                     and abstract to 1.4's, which are 1.2's
+Liberty, SDC         rebuilt from the 1.5 layout; the SDC's port budgets
+                     count from other reference registers
+spares               120 groups, 1,560 cells, 1.65% of the logic, placed by
+                     the 1.3 rules; a group may now stand in a soft
+                     blockage (``views/trs_tracker_spares.tsv``)
+===================  ======================================================
+
+The memory test reaches every bit of every word of the 16 macros and
+their clock gates, and scan reaches the logic around the macros. Neither
+grades a fault coverage, since no test patterns are generated.

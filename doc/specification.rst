@@ -61,8 +61,11 @@ Unit                   Count  Function
                               report FIFO
 ``trk_regs``           1      AHB-Lite slave, configuration and status
                               crossings
+``trk_mbist``          1      memory test controller (6.11)
 ``trk_sram_256x32``    8      profile buffer macro wrapper
 ``trk_sram_256x64``    8      tap state macro wrapper
+``trk_sram_collar``    16     memory test and boundary scan collar of a
+                              macro wrapper (6.5, 6.11)
 ``trk_clock_gate``     --     integrated clock gate wrapper
 ``trk_sync``           --     synchronizer wrapper, two or three stages (6.6)
 =====================  =====  ==============================================
@@ -82,7 +85,10 @@ cells, 21,621 flops and 2,423 clock gates. The netlist of release 1.3
 (``85848b434f7e``), with the revision ties of 6.9, has 78,372 logic
 cells by the sign-off's count, 21,621 flops and 2,423 clock gates; the
 layout adds the 1,534 spare cells of 6.9, among them 118 flops and 118
-clock gates.
+clock gates. The netlist of release 1.5 (``197666b82ba6``), with the
+memory test and the macro boundary scan of 6.11, has 88,615 logic cells
+by the sign-off's count, 22,212 flops and 2,520 clock gates; its layout
+adds 1,560 spare cells.
 
 The table compares each unit with the plan. The unit figures come from a
 synthesis that keeps each unit's hierarchy, with the same settings, of

@@ -45,6 +45,13 @@ Date        Netlist       Stage       WNS      TNS      Hold    Overflow  DRC   
 2026-12-25  (margin 60)   6_final     +58.3    0        +10.2   0         0      16,465
 2026-12-25  (ECO 90)      6_final     +78.3    0        +10.2   0         0      16,482
 2026-12-25  (metal 1.4)   6_final     +78.3    0        +10.2   --        0      16,482
+2026-12-25  (1.5 first)   6_final     +63.8    0        +10.1   0         --     17,820
+2026-12-25  (collars      3_1 place   --       --       --      --        --     --
+            kept)
+2026-12-25  (spares 32)   6_final     +92.1    0        +10.2   0         --     18,431
+2026-12-25  (soft block)  6_final     +95.0    0        +10.1   0         --     18,429
+2026-12-25  (regs -3 um)  6_final     +91.8    0        +10.1   0         --     18,196
+2026-12-25  197666b82ba6  6_final     +91.3    0        +10.1   0         0      17,967
 ==========  ============  ==========  =======  =======  ======  ========  =====  ========
 
 The records beside this file give cause and fix of the runs that changed
@@ -86,3 +93,20 @@ patch took the address bits ahead of their hold buffers (hold at FF
 +8.7 ps into ``error_wait`` by the flow's extraction), and its first
 revision used the neighbour ties, which the frozen check counted as
 cells added and removed.
+
+The last six rows are release 1.5, a new layout with the memory test and
+the macro boundary scan; the release 1.5 record gives them. The first
+netlist had its collars flattened by synthesis, and the structural count
+found no separate functional driver for 12 macro inputs. With the
+collars kept, the spare placement found no room for a group in lane 3
+near the report band entry and stopped at the first placement. A wider
+search placed the groups but left cells 21.7 um from a spare beside the
+entry's soft blockage; with spares allowed in soft blockages one core
+register of the register slave's band stood 20.5 um from a core spare
+flop, until those groups were placed 3 um nearer. That layout passed
+every check of the project, and its whole sign-off run failed the power
+outside the macros (21.50 mW against 20.66) and the planted fault of
+the structural count, whose copy of the project lacked the larger
+Liberty files. Netlist
+``197666b82ba6`` keeps the expected word in three flops a collar and is
+the one that 1.5 signs off (+98.2 ps functional setup at sign-off).
