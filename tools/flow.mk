@@ -139,7 +139,7 @@ flow-check-final: flow-final
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def \
 	  --lef $(FLOW_LEFS) --config flow/config.mk \
-	  --chains $(FLOW_RESULTS)/scan_chains.tsv \
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv --pending signoff/pending \
 	  --report $(FLOW_REPORTS)/floorplan_check.txt
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares
 
@@ -155,7 +155,7 @@ check-floorplan-final:
 check-spares:
 	python3 scripts/check_spares.py --def $(FLOW_RESULTS)/3_place.def \
 	  --lef $(FLOW_LEFS) --config flow/config.mk \
-	  --chains $(FLOW_RESULTS)/scan_chains.tsv \
+	  --chains $(FLOW_RESULTS)/scan_chains.tsv --revision $(FINAL_REVISION) \
 	  --report $(FLOW_REPORTS)/spares_check.txt
 
 check-spares-final:
