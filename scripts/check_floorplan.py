@@ -297,9 +297,11 @@ class Report:
     def __init__(self):
         self.lines = []
         self.failed = []
+        self.judged = []
 
     def result(self, name, passed, detail):
         self.lines.append("%-22s %-4s %s" % (name, "PASS" if passed else "FAIL", detail))
+        self.judged.append(name)
         if not passed:
             self.failed.append(name)
 
@@ -719,6 +721,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.03)
     parser.add_argument("--routed", action="store_true",
                         help="final DEF: no utilization target, fences or routing obstructions")
+    parser.add_argument("--pending",
+                        help="open items, where a row floorplan_NAME lists a miss of check NAME")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -751,8 +755,26 @@ def main():
     unknown = sorted({entry["master"] for entry in design.components.values() if entry["master"] not in masters})
     report.result("cell views", not unknown, "masters missing from the LEFs: %s" % unknown[:5])
 
+    # A miss listed in the open items still fails and is printed, but
+    # leaves the exit code alone; a listed check that passes is a fault
+    listed = {}
+    if args.pending:
+        with open(args.pending) as rows:
+            for row in rows:
+                words = row.split(None, 1)
+                if words and words[0].startswith("floorplan_") and ":" not in words[0]:
+                    listed[words[0][len("floorplan_"):].replace("_", " ")] = words[1].strip() if len(words) > 1 else ""
+    for name, reason in listed.items():
+        if name in report.failed:
+            report.failed.remove(name)
+            report.note("%-22s %-4s listed in %s: %s" % (name, "OPEN", args.pending, reason))
+        elif name in report.judged:
+            report.result("open items", False, "%s passes but is listed in %s" % (name, args.pending))
+
     text = "\n".join(report.lines + ["", "%d checks failed: %s" % (len(report.failed), report.failed)
-                                     if report.failed else "every check passed"])
+                                     if report.failed else "every check passed, or is listed as open"
+                                     if listed and any(name in report.judged for name in listed)
+                                     else "every check passed"])
     print(text)
     if args.report:
         with open(args.report, "w") as output:
