@@ -881,7 +881,6 @@ package trk_tb_env_pkg;
             reg_overrun      = 1'b0;
             commit_in_flight = 1'b1;
             last_write_clear = data[2] && data[15:8] == CLEAR_WORD[15:8];
-            reg_mbist_ignored = 1'b0;
             if (last_write_clear) begin
               clear_outstanding = 1'b1;
               clear_optional    = 1'b0;
