@@ -196,8 +196,8 @@ Every port budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin. The budgets hold when the registers
 on the far side of each interface are clocked at the block's mean
 arrival of section 5. The Liberty models carry the insertion delay in
-their arcs, so chip timing with them shows any difference. The port
-registers lie within 9.3 ps of the mean. The budget is the time
+their arcs, so chip timing with them shows any difference. Section 5
+gives the spread of the port registers. The budget is the time
 outside the block, as a maximum; the minimum is 0 for every port.
 
 .. list-table::
@@ -274,12 +274,14 @@ The profile and report interfaces are valid-ready streams on
 ``core_clk``: a beat or a report moves on a rising edge where valid and
 ready are both high. The source must hold a beat until it is accepted,
 and may leave ``prof_valid`` low inside or between profiles without
-changing any report. ``prof_ready`` comes from a register. ``rpt_valid``
-and the report fields come from registers and hold while ``rpt_ready`` is
-low; a long stall of ``rpt_ready`` fills the report FIFO and then stops
-the admission of profiles. The AHB-Lite slave answers a word access to a
-mapped address with no wait state, and any other access with the
-two-cycle ERROR response. ``htrans[0]`` is not read.
+changing any report. ``prof_ready`` comes from a register, and it can
+fall at the second or third beat of a profile whose admission waits.
+``rpt_valid`` and the report fields come from registers and hold while
+``rpt_ready`` is low; a long stall of ``rpt_ready`` fills the report
+FIFO and then stops the admission of profiles. The AHB-Lite slave
+answers a word access to a mapped address with no wait state, and any
+other access with the two-cycle ERROR response. ``htrans[0]`` is not
+read.
 
 8 Power
 =======
@@ -623,10 +625,8 @@ software             the sequence of interface 2.4: disable every context
                      0x0000A501, poll ``MBIST_STATUS`` for the start's tag
                      and then for ``DONE``, read ``MBIST_FAIL``, commit
                      the configuration to resume; no reset is needed
-test time            10,250 ``core_clk`` cycles in the core for all 16
-                     macros, 10,290 from the start write to the status
-                     read that shows it done in the bench; ``SKIP`` halves
-                     it for one group
+test time            given in interface 2.4, about half with one group
+                     skipped
 power in the test    88.92 mW at TT over the first group with the full
                      rate of the eight tap state macros, IR drop 1.13%;
                      the lanes held in reset clock their flops in every

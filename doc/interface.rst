@@ -141,7 +141,7 @@ Address      Name                Type  Reset        Contents
 0x018        ``ERRORS``          RO    0            15:0 profile errors
 0x01C        ``ABSORBED``        RO    0            15:0 absorbed candidates
 0x020        ``DROPPED``         RO    0            15:0 dropped candidates
-0x024        ``REPORTS``         RO    0            15:0 reports sent
+0x024        ``REPORTS``         RO    0            15:0 reports transferred
 0x028        ``MON_MATCH``       RO    0            7:0 largest match latency
 0x02C        ``MON_UPDATE``      RO    0            7:0 largest update latency
 0x030        ``MON_WAIT``        RO    0            7:0 largest candidate wait
@@ -300,9 +300,7 @@ A test is made as follows:
    ``ABORTED`` at 1, a core reset ended the test.
 6. Commit the configuration to resume tracking. No reset is needed.
 
-The test of all 16 macros takes 10,250 ``core_clk`` cycles in the core.
-The bench measured 10,295 from the start write to the first read of
-``DONE``.
+The test of every macro takes 10,250 ``core_clk`` cycles in the core.
 
 3 Orderings
 ===========
@@ -316,14 +314,18 @@ Case                                   Outcome
 reports of different lanes             order free; the report unit serves
                                        the lanes round-robin
 reports of one lane                    profile order
-the same set twice in a row            the second profile's first beat waits
-                                       until the first profile's filter has
+the same set twice in a row            the second profile is admitted once
+                                       the first profile's filter has
                                        written its last slot, so it reads the
-                                       updated state
+                                       updated state; up to two of its beats
+                                       are taken before
 commit against a profile boundary      a profile admitted after the commit is
-                                       applied uses it; one admitted in the
-                                       cycle of application may use either
-                                       configuration, all four contexts alike
+                                       applied uses it; admission comes
+                                       after a profile's first beat is taken
+                                       and before its third is; one admitted
+                                       in the cycle of application may use
+                                       either configuration, all four
+                                       contexts alike
 commit write while a commit is         ignored, OVERRUN set
 pending
 register write while a commit is       the register changes; the held bus
@@ -336,8 +338,9 @@ fabric reset during an ERROR response  the response ends at the first
                                        ``hreadyout`` high, ``hresp`` OKAY
 ``rpt_ready`` held low                 the report FIFO fills, the filters
                                        hold before they start, then the
-                                       admission of new profiles stops; no
-                                       report is lost
+                                       admission of new profiles stops, with
+                                       up to two beats of the next profile
+                                       taken; no report is lost
 commit overlapping a core reset        may or may not take effect; STATUS
                                        says which
 clear and an increment or monitor      the clear takes precedence; the
@@ -367,8 +370,10 @@ start while a commit, clear or start   ignored, OVERRUN and IGNORED set,
 is pending                             REFUSED reads 3
 start during a test                    refused, REFUSED 2; the running test
                                        goes on to its own result
-commit or clear during a test          taken as outside a test; a commit
-                                       applies from the test's end
+commit or clear during a test          taken as outside a test; for a
+                                       commit ``PENDING`` clears and
+                                       ``STATUS`` shows it at once; the
+                                       lanes use it from the test's end
 profile beat during a test             not taken, ``prof_ready`` low until
                                        the test ends; no report is sent
 core reset during a test               the test ends, its results clear,

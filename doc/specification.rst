@@ -174,14 +174,14 @@ The distributor checks every beat against the profile in progress.
 ==========================  =============================================
 State and beat              Action
 ==========================  =============================================
-idle, bin 0                 first beat of a new profile, accepted when
-                            admitted (3.2)
+idle, bin 0                 first beat of a new profile, admitted as in
+                            3.2
 idle, bin not 0             accepted and discarded, error counted
 in profile, expected bin    accepted and passed to the lanes
 and same set
 in profile, any other beat  the profile is abandoned and an error
-                            counted; the beat is not accepted in that
-                            cycle and is judged again as in idle
+                            counted, and the beat is judged again as in
+                            idle in the next cycle
 ==========================  =============================================
 
 An abandoned profile writes no tap state and gives no report. Its
@@ -193,33 +193,36 @@ still be associated in the lane's bank, so whether they add to
 3.2 Admission
 -------------
 
-The first beat of a profile of set ``s`` is admitted only when every lane
-has a free profile buffer and a free tap bank, and no lane is still
-associating or filtering a profile of set ``s``. A profile buffer and a
-tap bank are free once the filter of the profile before the previous one
-has written its last slot, or that profile was abandoned. The beats of an
-admitted profile are then accepted at one a cycle for as long as
-``prof_valid`` stays high. The lanes never refuse a beat within a
-profile.
+A profile of set ``s`` is admitted only when every lane has a free
+profile buffer and a free tap bank, and no lane is still associating or
+filtering a profile of set ``s``. A profile buffer and a tap bank are
+free once the filter of the profile before the previous one has written
+its last slot, or that profile was abandoned.
+
+``prof_ready`` comes from a register, and the distributor takes up to two
+beats ahead of its checks. The first two beats of a profile whose
+admission waits are therefore taken, and ``prof_ready`` falls at its
+second or third beat until the profile is admitted. From its third beat
+on, the beats of a profile are taken at one a cycle for as long as
+``prof_valid`` stays high. While the core domain is in reset
+``prof_ready`` is low.
 
 In sustained traffic over eight different sets none of these stalls
-occur, and a symbol of 32 contexts takes 2,048 cycles. A set that is sent
-twice in a row waits until the filter of its first profile has written
-its last slot.
-
-``prof_ready`` comes from a register. While the core domain is in reset
-it is low.
+occur, and a symbol of 32 contexts takes 2,048 cycles. When a set is
+sent twice in a row, its second profile is admitted once the filter of
+the first has written its last slot.
 
 3.3 Configuration of a profile
 ------------------------------
 
 All configuration that a profile uses (context enables, factors, shifts,
-maximum age) is the active configuration at the cycle in which its first
-beat is admitted. It travels with the profile through association,
-filter and report. The four contexts of one profile always use the same
-configuration. A context whose enable bit is low in that configuration
-takes no part in the profile: its lane writes the samples but detects no
-candidate, runs no filter pass and gives no report.
+maximum age) is the active configuration at its admission, which comes
+after its first beat is taken and before its third is. It travels with
+the profile through association, filter and report. The four contexts of
+one profile always use the same configuration. A context whose enable
+bit is low in that configuration takes no part in the profile: its lane
+writes the samples but detects no candidate, runs no filter pass and
+gives no report.
 
 4 Lane
 ======
@@ -297,26 +300,24 @@ and born.
 The associator issues at most one candidate every two cycles. In the
 first cycle (compare) it compares the candidate's bin ``b`` with the
 delay ``d`` of every valid tap of the bank and registers, for every tap,
-which of the offsets ``d - b`` = 0, -1, +1, -2, +2 it has. In the second
+which of the offsets ``d - b`` = 0, -1, +1, -2, +2 it has. For a
+candidate flagged close, a tap at offset +2 is out of range in every
+rule, since it belongs to the candidate that follows. In the second
 cycle (select) it acts on the first rule that applies:
 
 #. A tap in range that is not claimed is moved: its delay becomes ``b``
    and it is claimed. Taps are taken in the order of offset 0, -1, +1,
-   -2, +2, and within one offset the lowest slot first. A candidate
-   flagged close takes no tap at offset +2, since that tap belongs to the
-   candidate that follows it.
+   -2, +2, and within one offset the lowest slot first.
 #. Every tap in range is claimed: the candidate is absorbed and counted.
 #. No tap is in range: the candidate is born into the lowest slot that is
    not valid. The slot takes delay ``b``, valid, age 0, claimed and born.
 #. No slot is free: the candidate is dropped and counted.
 
-A candidate flagged close whose only taps in range are at offset +2 is
-born (or dropped) under rules 3 and 4. The bank is updated at the end of
-the select cycle, so the next candidate is compared against the updated
-bank, newborn tap included. The match latency, from issue to bank
-update, is therefore exactly two cycles. The match monitor samples only
-candidates that move or bear a tap, since an absorbed or dropped
-candidate updates no tap.
+The bank is updated at the end of the select cycle, so the next
+candidate is compared against the updated bank, newborn tap included.
+The match latency, from issue to bank update, is therefore exactly two
+cycles. The match monitor samples only candidates that move or bear a
+tap, since an absorbed or dropped candidate updates no tap.
 
 Association ends when the end marker or the abandon marker is taken from
 the FIFO.
@@ -353,7 +354,7 @@ The recursions of a valid tap are::
     r       = x * conj(l)                    ri = xi*li + xq*lq
                                              rq = xq*li - xi*lq
     gain    = gain + ((4 x - gain) >>> GAIN_SHIFT)           per part
-    corr    = corr + ((r >>> 4) - corr) >>> CORR_SHIFT       per part
+    corr    = corr + (((r >>> 4) - corr) >>> CORR_SHIFT)     per part
     power   = power + ((xi*xi + xq*xq - power) >>> POWER_SHIFT)
     last    = x
 
@@ -478,8 +479,9 @@ in reset ``rpt_valid`` is low.
 6.1 Resets
 ----------
 
-Both clocks must run while either reset is asserted. Every register acts
-on its reset synchronously.
+Both clocks must run while either reset is asserted. Outside reset
+either clock may stop, and an exchange in flight completes when it runs
+again. Every register acts on its reset synchronously.
 
 =================  ==========================================================
 Reset              Behaviour
@@ -511,7 +513,9 @@ fabric reset the slave drives ``hreadyout`` high and ``hresp`` OKAY and
 takes no transfer, from the first ``fab_clk`` edge at which
 ``fab_rst_n`` is low. An ERROR response in progress ends at that edge,
 so the master may see its first cycle alone. A transfer in the first
-cycle after either reset ends is taken normally.
+cycle after either reset ends is taken normally. After a core reset the
+first beat can be taken at the fifth ``core_clk`` edge after
+``core_rst_n`` rises.
 
 The enable of every clock gate in front of reset registers includes
 its domain's reset, so the reset reaches every register group. The macro
@@ -1293,7 +1297,7 @@ from ``regs_03``.
 6.11 Memory test and macro boundary scan
 ----------------------------------------
 
-Release 1.5 adds a memory built-in self-test (MBIST) of all 16 macros at
+Release 1.5 adds a memory built-in self-test (MBIST) of every macro at
 speed, started from the register slave (interface 2.4), and the macro
 boundary scan of 6.5. It keeps the outline, pins, pin order and ports of
 1.4, and the function of 1.4 otherwise. ``ID`` reads 0x54524B03, the
@@ -1313,7 +1317,9 @@ The macro is enabled through its clock gate as in the functional mode,
 so a gate stuck closed fails the test.
 
 The macros are numbered four a lane, ``4 x lane`` for profile buffer 0,
-then buffer 1, tap macro A and tap macro B.
+then buffer 1, tap macro A and tap macro B. Above 32 taps a context the
+two macros behind each tap macro number are tested in lockstep and share
+its ``FAIL`` bit and number, and the test takes as long.
 
 **Algorithm.** Each group runs March C- over two backgrounds, the solid
 word (0) and the checkerboard of the logical word (bit ``b`` of word
@@ -1358,17 +1364,20 @@ no report is sent. The counters, the monitors, the configuration and the
 register slave run on the core reset alone and keep their values. After
 the test every context is fresh (4.2), as after a core reset, and
 tracking resumes with the active configuration, which software sets with
-a commit. A commit taken during a test is applied and used from the
-test's end. The results are kept in the core until the next start or a
-core reset, and reach software through the status exchange (6.3).
+a commit. A commit taken during a test clears ``PENDING`` and shows in
+``STATUS`` at once, and the lanes use it from the test's end. The
+results are kept in the core until the next start or a core reset, and
+reach software through the status exchange (6.3).
 
 **Start and refusal.** A keyed write of ``MBIST_CONTROL`` is a request
 like a commit (6.2). It is ignored while a commit, clear or start is
 pending, as a commit is. The core refuses it while a test runs or while
 any context is enabled in the active configuration, and keeps the reason
 until the next start. A profile still in a lane when a test starts is
-lost, so software disables every context, commits, and waits for the last
-reports before it starts a test (integration notes, section 15).
+lost, and so are the beats of a profile that were taken ahead of its
+admission. Software therefore disables every context, commits, and
+waits for the last reports before it starts a test (integration notes,
+section 15).
 
 **Resets.** A core reset ends a test and clears its results. The fabric
 side sees a status copy with the test running followed by one that shows
