@@ -45,7 +45,7 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 .PHONY: flow-inputs flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-def \
         flow-check flow-check-final check-floorplan check-floorplan-final check-spares check-spares-final flow-timing flow-stage \
         flow-clock-tree flow-clocks flow-image flow-image-routed flow-record flow-times flow-clean \
-        flow-macro-timing flow-image-mbist
+        flow-macro-timing flow-image-mbist flow-scan-enable-timing
 
 # -------------------------------------------------------------------------
 #  Inputs by content
@@ -183,6 +183,27 @@ flow-macro-timing:
 	    $(FLOW_TOOL) -threads 4 -exit scripts/macro_timing.tcl > $(FLOW_LOGS)/macro_timing_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/macro_timing_$$corner.log; exit 1; }; \
 	  echo "$$corner"; cat $(FLOW_REPORTS)/macro_timing_$$corner.tsv; \
+	done
+
+# Every path from scan_en into a fab_clk endpoint, and the worst into
+# core_clk, in the shift mode at SS and FF: SCAN_ENABLE_SDC picks the
+# constraints, SCAN_ENABLE_DB another routed block
+SCAN_ENABLE_SDC ?= constraints/shift.sdc
+SCAN_ENABLE_DB  ?= $(FINAL_RESULTS)/6_final.odb
+SCAN_ENABLE_TAG ?= shift
+
+flow-scan-enable-timing:
+	@for corner in SS FF; do \
+	  ls $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$${corner}_nldm_*.lib* > $(FLOW_REPORTS)/scan_enable_libs_$$corner.txt; \
+	  ls $(FLOW_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+	    >> $(FLOW_REPORTS)/scan_enable_libs_$$corner.txt; \
+	  SCAN_ENABLE_LIBS=$(FLOW_REPORTS)/scan_enable_libs_$$corner.txt SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) \
+	    SCAN_ENABLE_SPEF=$(basename $(SCAN_ENABLE_DB)).spef SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) \
+	    SCAN_ENABLE_TABLE=$(FLOW_REPORTS)/scan_enable_$(SCAN_ENABLE_TAG)_$$corner.tsv \
+	    $(FLOW_TOOL) -threads 4 -exit scripts/scan_enable_timing.tcl \
+	    > $(FLOW_REPORTS)/scan_enable_$(SCAN_ENABLE_TAG)_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_REPORTS)/scan_enable_$(SCAN_ENABLE_TAG)_$$corner.log; exit 1; }; \
+	  echo "$$corner"; cat $(FLOW_REPORTS)/scan_enable_$(SCAN_ENABLE_TAG)_$$corner.tsv; \
 	done
 
 # -------------------------------------------------------------------------
