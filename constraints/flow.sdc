@@ -9,8 +9,15 @@
 #  Clocks
 # -------------------------------------------------------------------------
 
-# Periods by mode
-if {[info exists shift_mode] && $shift_mode} {
+# func.sdc and shift.sdc name their mode. The layout reads this file
+# alone, so it times both modes at once, at the functional periods with
+# the test pins free.
+if {![info exists sdc_mode]} {
+  set sdc_mode layout
+}
+
+# Periods by mode. In shift the tester drives both clocks from one edge.
+if {$sdc_mode == "shift"} {
   set core_period 10000
   set fab_period  10000
 } else {
@@ -96,8 +103,7 @@ set_output_delay {*}$fab_outside -min 0    $ahb_outputs
 # -------------------------------------------------------------------------
 
 # Test ports get 40% of their clock's period outside the block, 4 ns in
-# shift. Paths from scan_en and test_mode into fab_clk registers fall
-# under the crossing bound.
+# shift, counted from the core_clk registers except on chain 15.
 set test_share      0.4
 set core_test_delay [expr {$test_share * $core_period}]
 set fab_test_delay  [expr {$test_share * $fab_period}]
@@ -125,13 +131,34 @@ for {set chain 0} {$chain < 16} {incr chain} {
 #  Crossings and asynchronous reset
 # -------------------------------------------------------------------------
 
-# Every path between the two asynchronous clocks ends in a synchronizer
-# or a held bus, so its delay is bounded to one core period and its hold
-# is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# The crossing exceptions start at the registers of each clock. The
+# functional mode holds the test pins, so there the clocks name the same
+# paths. It names the clocks because synthesis, which reads it, keeps
+# every register that an exception names out of its clock gates.
+if {$sdc_mode == "func"} {
+  set core_starts [get_clocks core_clk]
+  set fab_starts  [get_clocks fab_clk]
+} else {
+  set core_starts [all_registers -clock core_clk]
+  set fab_starts  [all_registers -clock fab_clk]
+}
+
+# Every path between the two asynchronous clocks that starts at a
+# register ends in a synchronizer or a held bus, so its delay is bounded
+# to one core period and its hold is not checked.
+set_max_delay 1000 -ignore_clock_latency -from $core_starts -to [get_clocks fab_clk]
+set_max_delay 1000 -ignore_clock_latency -from $fab_starts -to [get_clocks core_clk]
+set_false_path -hold -from $core_starts -to [get_clocks fab_clk]
+set_false_path -hold -from $fab_starts -to [get_clocks core_clk]
+
+# scan_en and test_mode also reach fab_clk registers. In shift both clocks
+# come from one tester edge, so these paths are timed for setup and hold
+# like any other. The layout times them at the functional periods, which
+# share no edge in the test window, so there they take the crossing
+# bound, with hold still timed.
+if {$sdc_mode == "layout"} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks fab_clk]
+}
 
 # core_rst_n reaches nothing but the first stage of its synchronizer, in
 # every mode, so it takes the same bound and no hold check. In test the

@@ -6,17 +6,15 @@
 # its switching is timed at the shift clocks.
 set_case_analysis 1 [get_ports test_mode]
 
-set shift_mode 1
+set sdc_mode shift
 source [file join [file dirname [info script]] flow.sdc]
-unset shift_mode
+unset sdc_mode
 
 # -------------------------------------------------------------------------
 #  Scan enable
 # -------------------------------------------------------------------------
 
-# The tester sets scan_en within 350 ps of the core_clk edge. Its paths to
-# the fab_clk clock gates and chain 15 cross the clocks and take the 1 ns
-# bound that flow.sdc puts between them, counted from the mean register
-# clock arrival, so the 40% of the scan ports would leave them no time.
-set_input_delay {*}$core_outside -max 350 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0   [get_ports scan_en]
+# The paths from scan_en into fab_clk registers and clock gates are
+# reported as a group of their own, since the worst paths of each clock
+# leave them out
+group_path -name scan_en_fab_clk -from [get_ports scan_en] -to [get_clocks fab_clk]

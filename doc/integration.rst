@@ -228,7 +228,7 @@ outside the block, as a maximum; the minimum is 0 for every port.
    * - ``scan_en``
      - core_clk
      - 400
-     - 350
+     - 4,000
    * - ``scan_in``, ``scan_out``
      - clock of the chain
      - 40% of the period
@@ -240,8 +240,11 @@ outside the block, as a maximum; the minimum is 0 for every port.
 
 Chain 15 is on ``fab_clk`` and the other chains on ``core_clk``. The
 budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on
-every port. Paths between the two clocks are bounded to 1.0 ns inside
-the block and have no hold check.
+every port. Paths between registers of the two clocks are bounded to
+1.0 ns inside the block and have no hold check. In shift both clocks
+come from one tester edge, in phase, so the paths from ``scan_en`` into
+the ``fab_clk`` registers are timed against that edge for setup and
+hold (section 9).
 
 7 Resets and handshakes
 =======================
@@ -365,11 +368,12 @@ Chains    Clock     Flops   ``scan_out`` inverted
 The layout flow writes the order and polarity of every flop in
 ``scan_chains.tsv`` beside the routed database. The rules for test are:
 
-- Shift runs with ``test_mode`` high and both clocks at 100 MHz.
-  ``test_mode`` is static during a test. ``scan_en`` switches between
-  shift and capture within 350 ps of the ``core_clk`` edge, and sign-off
-  times that switching at every corner. Its paths into the ``fab_clk``
-  registers cross the clocks and take the 1 ns bound.
+- Shift runs with ``test_mode`` high and both clocks at 100 MHz from
+  one tester edge, in phase at the pins. ``test_mode`` is static during
+  a test. ``scan_en`` switches between shift and capture within the
+  budget of section 6. Sign-off times its paths into the flops and clock
+  gates of both clocks for setup and hold at every corner, against the
+  clock of each endpoint.
 - ``scan_en`` drives the test enable of every register clock gate, so
   shift clocks every flop.
 - In ``test_mode`` every macro's ``ce_in`` and the enable of its clock

@@ -613,16 +613,23 @@ Mode        Setting
 ==========  =============================================================
 func        ``test_mode`` 0, ``scan_en`` 0, ``core_clk`` 1.0 GHz,
             ``fab_clk`` 400 MHz
-shift       ``test_mode`` 1, ``scan_en`` free, both clocks 100 MHz
+shift       ``test_mode`` 1, ``scan_en`` free, both clocks 100 MHz in
+            phase
 ==========  =============================================================
 
-``test_mode`` is static during a test. ``scan_en`` switches between
-shift (1) and capture (0) under test mode, so the shift mode leaves it
-free and times its paths to the test enables of every scan flop and
-register clock gate at 100 MHz, for setup and hold at every corner. The tester
-drives it with 40% of the period outside the block, counted from the
-registers of each clock, and the paths from it never cross between the
-clocks. The functional mode holds it at 0.
+In shift the tester drives both clocks at 100 MHz from one edge, in
+phase at the pins. ``test_mode`` is static during a test. ``scan_en``
+switches between shift (1) and capture (0) under test mode, at most 4 ns
+(40% of the period) after the edge reaches the ``core_clk`` registers,
+counted from their mean clock arrival, and holds until the next edge.
+The ``scan_in`` and ``scan_out`` pins take the same 40%, counted from
+the registers of their chain's clock. The shift mode leaves ``scan_en``
+free and times every path from it for setup and hold at every corner,
+against the clock of its endpoint: the scan enables of both clocks'
+flops, the test enables of the register clock gates and the enables of
+the spare groups' gates (6.9). Because both clocks share the tester's
+edge, its paths into the ``fab_clk`` registers are timed against that
+edge, with no crossing exception. The functional mode holds it at 0.
 
 After test mode (``test_mode`` and ``scan_en`` high, then low) the block
 guarantees nothing without a reset. Every flop holds what the chains or
@@ -1028,9 +1035,7 @@ BUFx4      25.0        55.4        31.2         71.9
 =========  ==========  ==========  ===========  ======================
 
 The budget is the setup slack that a functional path keeps. The worst
-functional setup slack of 1.2 at SS is 80.5 ps; the worst of all modes,
-69.4 ps, is the path from ``scan_en`` to the fabric registers in shift,
-which no functional change touches. Release 1.3 holds a functional
+functional setup slack of 1.2 at SS is 80.5 ps. Release 1.3 holds a functional
 setup slack of at least 75 ps at SS as a sign-off goal, and the budget
 is that floor. The slowest type, ``XOR2x1``, reaches it at 22.2 um,
 and D is 20 um for every type, which leaves 4.5 ps of the floor for the

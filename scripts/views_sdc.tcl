@@ -137,7 +137,8 @@ foreach command $commands {
   sdc eval [list proc $command args "record \[info frame -1\] $command {*}\$args"]
 }
 
-set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks
+  all_registers}
 foreach query $queries {
   sdc eval [list proc $query args [format {
     if {![llength $args]} { return {[%1$s]} }

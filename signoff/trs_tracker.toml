@@ -110,14 +110,8 @@ modes     = ["shift"]
 input_ns  = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 
-# The scan enable switches in shift within 350 ps of the core_clk edge,
-# so that its paths into fab_clk registers meet the 1 ns crossing bound
-[[timing.port]]
-name       = "scan_en"
-modes      = ["shift"]
-input_ns   = [0.0, 0.35]
-
-# Scan ports take 40% of the shift period outside the block
+# Scan ports, the scan enable included, take 40% of the shift period
+# outside the block
 [[timing.port]]
 name       = "scan_*"
 input_pct  = [0, 40]
