@@ -9,7 +9,11 @@ set_case_analysis 1 [get_ports {test_mode}]
 #  Clocks
 # -------------------------------------------------------------------------
 
-# Periods by mode
+# func.sdc and shift.sdc name their mode. The layout reads this file
+# alone, so it times both modes at once, at the functional periods with
+# the test pins free.
+
+# Periods by mode. In shift the tester drives both clocks from one edge.
 create_clock -name core_clk -period 10000 [get_ports {core_clk}]
 create_clock -name fab_clk -period 10000 [get_ports {fab_clk}]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk}]
@@ -52,117 +56,127 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64}]
 
 # Reference at the mean register clock arrival
 # Budgets on core_clk count from the clock pin of the register nearest
-# its mean arrival (SS 367.1 ps, FF 208.9 ps after the clock port):
-# g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK
+# its mean arrival (SS 365.0 ps, FF 205.3 ps after the clock port):
+# g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK
 # Budgets on fab_clk count from the clock pin of the register nearest
-# its mean arrival (SS 225.7 ps, FF 121.1 ps after the clock port):
-# u_regs.commit_bus[59]$_DFFE_PP_/CLK
+# its mean arrival (SS 250.5 ps, FF 136.4 ps after the clock port):
+# u_regs.status_copy[37]$_SDFFE_PP0P_/CLK
 
 # Profile input
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 400 [get_ports {prof_valid prof_data* prof_set* prof_bin*}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {prof_valid prof_data* prof_set* prof_bin*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 400 [get_ports {prof_ready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {prof_ready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 400 [get_ports {prof_valid prof_data* prof_set* prof_bin*}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {prof_valid prof_data* prof_set* prof_bin*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 400 [get_ports {prof_ready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {prof_ready}]
 
 # Report output
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 500 [get_ports {rpt_ready}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {rpt_ready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 500 [get_ports {rpt_valid rpt_ctx* rpt_doppler* rpt_delay_mean* rpt_delay_spread* rpt_first* rpt_taps*}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {rpt_valid rpt_ctx* rpt_doppler* rpt_delay_mean* rpt_delay_spread* rpt_first* rpt_taps*}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 500 [get_ports {rpt_ready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {rpt_ready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 500 [get_ports {rpt_valid rpt_ctx* rpt_doppler* rpt_delay_mean* rpt_delay_spread* rpt_first* rpt_taps*}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {rpt_valid rpt_ctx* rpt_doppler* rpt_delay_mean* rpt_delay_spread* rpt_first* rpt_taps*}]
 
 # AHB-Lite slave and fabric reset
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_regs.commit_bus[59]$_DFFE_PP_/CLK}] -max 1100 [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready fab_rst_n}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_regs.commit_bus[59]$_DFFE_PP_/CLK}] -min 0 [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready fab_rst_n}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_regs.commit_bus[59]$_DFFE_PP_/CLK}] -max 1100 [get_ports {hreadyout hresp hrdata*}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_regs.commit_bus[59]$_DFFE_PP_/CLK}] -min 0 [get_ports {hreadyout hresp hrdata*}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_regs.status_copy[37]$_SDFFE_PP0P_/CLK}] -max 1100 [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready fab_rst_n}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_regs.status_copy[37]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready fab_rst_n}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_regs.status_copy[37]$_SDFFE_PP0P_/CLK}] -max 1100 [get_ports {hreadyout hresp hrdata*}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_regs.status_copy[37]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {hreadyout hresp hrdata*}]
 
 # -------------------------------------------------------------------------
 #  Test ports
 # -------------------------------------------------------------------------
 
 # Test ports get 40% of their clock's period outside the block, 4 ns in
-# shift. Paths from scan_en and test_mode into fab_clk registers fall
-# under the crossing bound.
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_en test_mode}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_en test_mode}]
+# shift, counted from the core_clk registers except on chain 15.
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_en test_mode}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en test_mode}]
 
 # Chain 15 on fab_clk, the others on core_clk
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[0]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[0]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[1]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[1]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[1]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[1]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[2]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[2]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[2]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[2]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[3]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[3]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[3]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[3]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[4]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[4]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[4]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[4]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[5]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[5]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[5]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[5]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[6]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[6]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[6]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[6]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[7]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[7]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[7]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[8]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[8]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[8]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[8]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[9]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[9]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[9]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[9]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[10]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[10]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[10]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[10]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[11]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[11]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[11]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[11]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[12]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[12]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[12]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[12]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[13]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[13]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[13]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[13]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[14]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[14]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[14]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[14]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_regs.commit_bus[59]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[15]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_regs.commit_bus[59]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_regs.commit_bus[59]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[15]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_regs.commit_bus[59]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[15]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[0]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[1]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[1]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[1]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[1]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[2]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[2]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[2]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[2]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[3]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[3]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[3]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[3]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[4]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[4]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[4]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[4]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[5]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[5]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[5]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[5]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[6]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[6]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[7]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[7]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[8]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[8]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[8]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[8]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[9]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[9]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[9]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[9]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[10]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[10]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[10]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[10]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[11]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[11]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[11]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[11]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[12]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[12]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[12]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[12]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[13]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[13]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[13]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[13]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[14]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[14]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[14]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {g_lane[2].u_lane.u_filter.stage3_power[13]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[14]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_regs.status_copy[37]$_SDFFE_PP0P_/CLK}] -max 4000 [get_ports {scan_in[15]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_regs.status_copy[37]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {scan_in[15]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_regs.status_copy[37]$_SDFFE_PP0P_/CLK}] -max 4000 [get_ports {scan_out[15]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_regs.status_copy[37]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {scan_out[15]}]
 
 # -------------------------------------------------------------------------
 #  Crossings and asynchronous reset
 # -------------------------------------------------------------------------
 
-# Every path between the two asynchronous clocks ends in a synchronizer
-# or a held bus, so its delay is bounded to one core period and its hold
-# is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {fab_clk}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {fab_clk}] -to [get_clocks {core_clk}]
-set_false_path -hold -from [get_clocks {core_clk}] -to [get_clocks {fab_clk}]
-set_false_path -hold -from [get_clocks {fab_clk}] -to [get_clocks {core_clk}]
+# The crossing exceptions start at the registers of each clock. The
+# functional mode holds the test pins, so there the clocks name the same
+# paths. It names the clocks because synthesis, which reads it, keeps
+# every register that an exception names out of its clock gates.
+
+# Every path between the two asynchronous clocks that starts at a
+# register ends in a synchronizer or a held bus, so its delay is bounded
+# to one core period and its hold is not checked.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock {core_clk}] -to [get_clocks {fab_clk}]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock {fab_clk}] -to [get_clocks {core_clk}]
+set_false_path -hold -from [all_registers -clock {core_clk}] -to [get_clocks {fab_clk}]
+set_false_path -hold -from [all_registers -clock {fab_clk}] -to [get_clocks {core_clk}]
+
+# scan_en and test_mode also reach fab_clk registers. In shift both clocks
+# come from one tester edge, so these paths are timed for setup and hold
+# like any other. The layout times them at the functional periods, which
+# share no edge in the test window, so there they take the crossing
+# bound, with hold still timed.
 
 # core_rst_n reaches nothing but the first stage of its synchronizer, in
 # every mode, so it takes the same bound and no hold check. In test the
@@ -176,9 +190,7 @@ set_false_path -hold -from [get_ports {core_rst_n}]
 #  Scan enable
 # -------------------------------------------------------------------------
 
-# The tester sets scan_en within 350 ps of the core_clk edge. Its paths to
-# the fab_clk clock gates and chain 15 cross the clocks and take the 1 ns
-# bound that flow.sdc puts between them, counted from the mean register
-# clock arrival, so the 40% of the scan ports would leave them no time.
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -max 350 [get_ports {scan_en}]
-set_input_delay -clock core_clk -reference_pin [get_pins {g_lane[3].u_lane.u_peak.fifo_entry[305]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_en}]
+# The paths from scan_en into fab_clk registers and clock gates are
+# reported as a group of their own, since the worst paths of each clock
+# leave them out
+group_path -name scan_en_fab_clk -from [get_ports {scan_en}] -to [get_clocks {fab_clk}]
