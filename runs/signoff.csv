@@ -7,20 +7,20 @@ trs_tracker,bench_mbist_cycles,10290
 trs_tracker,bench_symbol_cycles,2048
 trs_tracker,bench_update_cycles,9
 trs_tracker,bench_wait_cycles,19
-trs_tracker,cell_area_um2,17825.2
+trs_tracker,cell_area_um2,17775.8
 trs_tracker,core_area_um2,56505.1
 trs_tracker,die_area_um2,57600
-trs_tracker,excepted_endpoints,1646
+trs_tracker,excepted_endpoints,912
 trs_tracker,exceptions,9
-trs_tracker,hold_slack_ns,0.00963
+trs_tracker,hold_slack_ns,0.009731
 trs_tracker,max_delays_ns,1
 trs_tracker,period_ns,1
-trs_tracker,power_mw,90.6791
-trs_tracker,power_outside_macros_mw,20.3355
-trs_tracker,setup_slack_ns,0.05636
+trs_tracker,power_mw,90.5938
+trs_tracker,power_outside_macros_mw,20.2508
+trs_tracker,setup_slack_ns,0.097578
 trs_tracker,synth_cells,89060
 trs_tracker,timed_endpoints,119418
-trs_tracker,wire_length_um,741602
+trs_tracker,wire_length_um,748230
 trs_tracker_eco,bench_dense_symbol_cycles,2048
 trs_tracker_eco,bench_gap_stall_cycles,0
 trs_tracker_eco,bench_gap_symbol_cycles,2128
