@@ -52,6 +52,10 @@ Date        Netlist       Stage       WNS      TNS      Hold    Overflow  DRC   
 2026-12-25  (soft block)  6_final     +95.0    0        +10.1   0         --     18,429
 2026-12-25  (regs -3 um)  6_final     +91.8    0        +10.1   0         --     18,196
 2026-12-25  197666b82ba6  6_final     +91.3    0        +10.1   0         0      17,967
+2026-12-26  fb7beb0c653a  5_1_grt     --       --       --      6         --     --
+2026-12-26  fb7beb0c653a  5_1_grt     --       --       --      2         --     --
+2026-12-26  (M6 .10)      6_final     +79.2    0        +10.1   0         0      --
+2026-12-26  197666b82ba6  6_final     +83.1    0        +10.0   0         0      17,917
 ==========  ============  ==========  =======  =======  ======  ========  =====  ========
 
 The records beside this file give cause and fix of the runs that changed
@@ -110,3 +114,13 @@ the structural count, whose copy of the project lacked the larger
 Liberty files. Netlist
 ``197666b82ba6`` keeps the expected word in three flops a collar and is
 the one that 1.5 signs off (+98.2 ps functional setup at sign-off).
+
+The last four rows lay out the same RTL with the shift mode's scan
+enable timed into the ``fab_clk`` registers; the record of the scan
+enable gives them. Netlist ``fb7beb0c653a`` came from functional
+constraints whose crossing exceptions named every register, which kept
+synthesis from inferring clock gates; its layouts left gcell edges one
+track over, and the one routed with a tenth of M6 kept back was set
+aside with its netlist. The functional constraints name the clocks
+again, synthesis gives ``197666b82ba6`` again, and its new layout is the
+one signed off (+97.6 ps functional setup at sign-off).
