@@ -167,25 +167,26 @@ Each clock has its own tree inside the block, built from LVT buffers on
 M4 to M7. The table gives the mean clock arrival at the registers, the
 spread over all registers and the worst port register's distance from
 the mean, from the project's clock report on the flow's extraction of
-the 1.5 block (``make flow-clocks``).
+the 1.5 block as laid out with the shift mode's ``scan_en`` timing
+(``make flow-clocks``).
 
 ==========  ======  ========  ========  ========  =========  ===========
 Clock       Corner  Mean      Min       Max       Skew       Port reg.
                     (ps)      (ps)      (ps)      (ps)       from mean
 ==========  ======  ========  ========  ========  =========  ===========
-core_clk    SS      367.1     352.0     379.6     27.7       8.1
-core_clk    FF      208.9     196.9     217.7     20.8       8.3
-fab_clk     SS      225.7     221.7     228.1     6.4        4.0
-fab_clk     FF      121.1     118.4     124.1     5.7        3.0
+core_clk    SS      365.0     353.5     378.3     24.7       6.6
+core_clk    FF      205.3     197.3     213.3     16.0       4.9
+fab_clk     SS      250.5     245.8     254.0     8.2        4.1
+fab_clk     FF      136.4     133.5     139.6     6.1        3.2
 ==========  ======  ========  ========  ========  =========  ===========
 
-Sign-off reads a mean ``core_clk`` latency of 367.6 ps at SS and a port
-skew of 13.0 ps. The report counts 22,022 ``core_clk`` and 310
+Sign-off reads a mean ``core_clk`` latency of 367.3 ps at SS and a port
+skew of 12.0 ps. The report counts 22,022 ``core_clk`` and 310
 ``fab_clk`` registers, the 120 spare flops and the 192 observe flops
-included. The worst clock pin slew is 31.4 ps at TT in sign-off and
-42.7 ps over all corners in the clock report. Every SRAM is clocked
+included. The worst clock pin slew is 27.6 ps at TT in sign-off and
+42.9 ps over all corners in the clock report. Every SRAM is clocked
 through its own clock gate, which the tree balances through, and the
-SRAM clock pins arrive between 15.8 ps before and 11.2 ps after the mean
+SRAM clock pins arrive between 17.7 ps before and 4.4 ps after the mean
 at SS. No SRAM is clocked in test mode. The spare groups' gates add 120
 sinks to the trees (section 13), and the collars' observe gates 16.
 
@@ -312,14 +313,14 @@ The macros' supply pins on M4 join M5 straps of their own, which reach
 the core grid on M6.
 
 The static drop was analysed at TT (0.7 V) at the power of the sign-off
-workload, 90.68 mW in release 1.5, with every M9 pin shape an ideal
+workload, 90.59 mW in release 1.5, with every M9 pin shape an ideal
 source. Each macro took the full-rate figure of the specification (4.0
 mW for each 256x64, 2.5 mW for each 256x32) on top of its own workload
 power from its typical view, 70.34 mW for the 16 macros. The worst drop
-was 0.96% (6.73 mV), and 1.13% during the memory test (section 15). The
+was 1.00% (6.98 mV), and 1.20% during the memory test (section 15). The
 limit of 2.5% covers the whole path from the chip's bumps, so the chip's
 grid must bring the supply to the block's M9 pins within the remaining
-1.37% (9.6 mV at 0.7 V).
+1.30% (9.1 mV at 0.7 V), the memory test's drop included.
 
 The table gives the block's power for the chip's power plan, at TT from
 the activity of the routed netlist (sections 12 and 13 compare 1.1 and
@@ -330,11 +331,11 @@ they are estimates.
 ==========================  ==========  ==========  ==========
 Figure                      Workload    Idle        Leakage
 ==========================  ==========  ==========  ==========
-block, sign-off figure      90.68 mW    10.03 mW    2.28 mW
+block, sign-off figure      90.59 mW    9.92 mW     2.27 mW
 of which macros             70.34 mW    2.06 mW     2.06 mW
 of which full-rate          52.00 mW    none
 addition
-outside the macros          20.34 mW    7.97 mW     0.22 mW
+outside the macros          20.25 mW    7.86 mW     0.21 mW
 ==========================  ==========  ==========  ==========
 
 The workload is the bench's ``test=workload`` run, sustained traffic of
@@ -409,9 +410,9 @@ The hand-off has these limits:
 - The static drop was taken with every M9 pin shape as an ideal source,
   not at the chip's bumps, which are not known at this level.
 - Sign-off ran the DRC deck on 116 of the die's 576 windows, the sample
-  that the command draws for a die of this size. 70,806 markers in 14
+  that the command draws for a die of this size. 73,809 markers in 14
   rules that stock blocks also break were not judged.
-- Hold at FF is +9.6 ps inside the block. Flat timing at the chip level
+- Hold at FF is +9.7 ps inside the block. Flat timing at the chip level
   can read hold a few picoseconds worse.
 - The two handshake synchronizers into ``core_clk`` have three stages,
   and their mean time between failures is an estimate from library
@@ -631,8 +632,8 @@ software             the sequence of interface 2.4: disable every context
                      the configuration to resume; no reset is needed
 test time            given in interface 2.4, about half with one group
                      skipped
-power in the test    88.92 mW at TT over the first group with the full
-                     rate of the eight tap state macros, IR drop 1.13%;
+power in the test    88.83 mW at TT over the first group with the full
+                     rate of the eight tap state macros, IR drop 1.20%;
                      the lanes held in reset clock their flops in every
                      cycle (``runs/``, release 1.5)
 function             ``prof_ready`` is low and no report is sent while a
