@@ -26,17 +26,17 @@ Paths before and after
 ----------------------
 
 The table gives the 367 ``fab_clk`` endpoints of ``scan_en`` (362 scan
-and test enables, 5 spare gate enables), worst of each.
+and test enables, 5 spare gate enables), worst of each, on the release
+1.5 block (DEF ``54cb98e9``) and on the new layout (DEF ``1fbda7e4``).
+The old constraints bound these paths by 1 ns.
 
-=======================================  ==========  =========  =========
-Block and constraints                    Setup, SS   Hold, SS   Hold, FF
-=======================================  ==========  =========  =========
-release 1.5 block (DEF ``54cb98e9``),    +57.1 ps    unchecked  unchecked
-old constraints (1 ns bound)
-release 1.5 block, new constraints       +5,419 ps   +166.8 ps  +100.7 ps
-new layout (DEF ``1fbda7e4``), new       +5,447 ps   +137.7 ps  +79.3 ps
-constraints
-=======================================  ==========  =========  =========
+================================  ==========  =========  =========
+Block and constraints             Setup, SS   Hold, SS   Hold, FF
+================================  ==========  =========  =========
+1.5 block, old constraints        +57.1 ps    unchecked  unchecked
+1.5 block, new constraints        +5,419 ps   +166.8 ps  +100.7 ps
+new layout, new constraints       +5,447 ps   +137.7 ps  +79.3 ps
+================================  ==========  =========  =========
 
 Hold was met on these paths before, unchecked, because the ``scan_en``
 tree delays the enable beyond the ``fab_clk`` skew. On the new layout
@@ -50,19 +50,28 @@ Each layout was run from the synthesized netlist with the committed flow.
 The table gives the flow's figures (functional setup at SS and hold at FF
 after the last stage) or the stage that stopped it.
 
-=====================================  ============  =================================================
-Constraints                            Netlist       Outcome
-=====================================  ============  =================================================
-``scan_en`` also on ``fab_clk``        fb7beb0c653a  global route 6 gcell edges over, at the report
-(``-add_delay``), hold exceptions from                band's entry and at lane 1's tap macro
-``all_registers`` in every mode
-crossings from ``all_registers`` in    fb7beb0c653a  global route 2 edges over on M6; a rerun with
-every mode, clocks in phase                          a tenth of M6 kept back routed (+79.2 ps,
-                                                     +10.1 ps) but was set aside with its netlist
-crossings from the clocks in the       197666b82ba6  routed with no overflow and no router
-functional mode, from ``all_registers``              violation, +83.1 ps, +10.0 ps, 116,868 cells,
-in shift and the layout                              17,917.4 um2
-=====================================  ============  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 48
+
+   * - Constraints
+     - Netlist
+     - Outcome
+   * - ``scan_en`` also on ``fab_clk`` (``-add_delay``), hold
+       exceptions from ``all_registers`` in every mode
+     - ``fb7beb0c653a``
+     - global route 6 gcell edges over, at the report band's entry and
+       at lane 1's tap macro
+   * - crossings from ``all_registers`` in every mode, clocks in phase
+     - ``fb7beb0c653a``
+     - global route 2 edges over on M6; a rerun with a tenth of M6 kept
+       back routed (+79.2 ps, +10.1 ps) but was set aside with its
+       netlist
+   * - crossings from the clocks in the functional mode, from
+       ``all_registers`` in shift and the layout
+     - ``197666b82ba6``
+     - routed with no overflow and no router violation, +83.1 ps,
+       +10.0 ps, 116,868 cells, 17,917.4 um2
 
 Two findings decided the constraints:
 
@@ -100,10 +109,8 @@ Figure                           1.5          this layout
 functional setup, SS             +98.2 ps     +97.6 ps
 shift setup, SS                  +56.4 ps     +593.3 ps
 hold, FF (both modes)            +9.6 ps      +9.7 ps
-``scan_en`` into ``fab_clk``,    unchecked    +79.4 ps
-hold at FF
-``scan_en`` into ``fab_clk``,    unchecked    +136.8 ps
-hold at SS
+``scan_en`` hold at FF           unchecked    +79.4 ps
+``scan_en`` hold at SS           unchecked    +136.8 ps
 port skew                        13.0 ps      12.0 ps
 workload power, TT               90.68 mW     90.59 mW
 outside the macros               20.34 mW     20.25 mW
@@ -111,7 +118,8 @@ IR drop                          0.96%        1.00%
 exceptions, excepted endpoints   9, 1,646     9, 912
 ===============================  ===========  ===========
 
-The shift mode's setup no longer ends on ``scan_en``, whose paths into
+The ``scan_en`` rows are its paths into ``fab_clk`` endpoints. The
+shift mode's setup no longer ends on ``scan_en``, whose paths into
 ``fab_clk`` keep 5.44 ns at SS. The exceptions cover 734 endpoint checks
 fewer, the setup and hold of the 367 ``fab_clk`` endpoints of
 ``scan_en``. Its worst hold at FF lies on
